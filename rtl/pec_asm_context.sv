@@ -2,6 +2,8 @@
 
 module pec_asm_context (
   input  logic        clk,
+  input  logic        ungated_clk,
+  input  logic        lane_enable,
   input  logic        rst,
   input  logic        test_en,
   input  logic        cfg_check_enable,
@@ -197,8 +199,8 @@ module pec_asm_context (
     logic [11:0] stored_address;
 
     pec_clock_gate u_clock_gate (
-      .clk     (clk),
-      .enable  (rst | write_context & channel == 2'(index)),
+      .clk     (ungated_clk),
+      .enable  (lane_enable & (rst | write_context & channel == 2'(index))),
       .test_en (test_en),
       .gclk    (channel_clk)
     );

@@ -2,6 +2,8 @@
 
 module pec_asm_crc (
   input  logic        clk,
+  input  logic        ungated_clk,
+  input  logic        lane_enable,
   input  logic        rst,
   input  logic        test_en,
   input  logic [31:0] next_data,
@@ -53,8 +55,8 @@ module pec_asm_crc (
     logic [15:0] stored;
 
     pec_clock_gate u_clock_gate (
-      .clk     (clk),
-      .enable  (rst | step & token_channel == 2'(index)),
+      .clk     (ungated_clk),
+      .enable  (lane_enable & (rst | step & token_channel == 2'(index))),
       .test_en (test_en),
       .gclk    (channel_clk)
     );

@@ -69,11 +69,18 @@ module pec_asm_lane #(
     end
   end
 
+  // Gate the lane, and each channel's store from the ungated clock
+  // A channel gate behind the lane gate clocked its registers two gate delays
+  // after the tree, which put the event port's registers past the port skew
+  // limit.
   logic lane_clk;
+  logic lane_enable;
+
+  assign lane_enable = rst | input_valid | input_lost | idle_count != 5'd0;
 
   pec_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (rst | input_valid | input_lost | idle_count != 5'd0),
+    .enable  (lane_enable),
     .test_en (test_en),
     .gclk    (lane_clk)
   );
@@ -148,6 +155,8 @@ module pec_asm_lane #(
 
   pec_asm_context u_context (
     .clk                (lane_clk),
+    .ungated_clk        (clk),
+    .lane_enable        (lane_enable),
     .rst                (rst),
     .test_en            (test_en),
     .cfg_check_enable   (cfg_check_enable),
@@ -196,6 +205,8 @@ module pec_asm_lane #(
 
   pec_asm_crc u_crc (
     .clk           (lane_clk),
+    .ungated_clk   (clk),
+    .lane_enable   (lane_enable),
     .rst           (rst),
     .test_en       (test_en),
     .next_data     (parsed_data),
@@ -230,6 +241,8 @@ module pec_asm_lane #(
   // Give line, frame, loss and format records
   pec_asm_results u_results (
     .clk                (lane_clk),
+    .ungated_clk        (clk),
+    .lane_enable        (lane_enable),
     .rst                (rst),
     .test_en            (test_en),
     .next_channel       (token_channel[10]),

@@ -2,6 +2,8 @@
 
 module pec_asm_results (
   input  logic        clk,
+  input  logic        ungated_clk,
+  input  logic        lane_enable,
   input  logic        rst,
   input  logic        test_en,
   input  logic [1:0]  next_channel,
@@ -180,8 +182,8 @@ module pec_asm_results (
     logic        stored_differs;
 
     pec_clock_gate u_clock_gate (
-      .clk     (clk),
-      .enable  (rst | write_channel & channel_select[index]),
+      .clk     (ungated_clk),
+      .enable  (lane_enable & (rst | write_channel & channel_select[index])),
       .test_en (test_en),
       .gclk    (channel_clk)
     );
