@@ -24,8 +24,19 @@ foreach unit $synth_units {
 }
 flatten
 
+# Map register arrays to flops element by element, named as in the RTL
+# Left to synth, the arrays that are read whole were widened into one word,
+# whose flops then had other names than the RTL's registers.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # Map to generic gates, with fast carry chains and no adder cells
-synth -top $design -noabc -extra-map $synth_extra_map
+# Registers stay out of the read ports of inferred tables, where they would
+# lose their names.
+synth -top $design -noabc -nordff -extra-map $synth_extra_map
 
 # Name each flop after its register
 splitnets
