@@ -49,11 +49,8 @@ proc tree_nets {root} {
 }
 
 # Cut a group of sinks in two along its longer side until each part is small
-proc split_by_location {iterms limit} {
+proc split_by_location {iterms limit span} {
   set count [llength $iterms]
-  if {$count <= $limit} {
-    return [list $iterms]
-  }
   set xs {}
   set ys {}
   set located {}
@@ -63,13 +60,17 @@ proc split_by_location {iterms limit} {
     lappend ys $y
     lappend located [list $x $y $iterm]
   }
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set located [lsort -integer -index [expr {$wide ? 0 : 1}] $located]
-  set parts [expr {($count + $limit - 1) / $limit}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $limit && $width + $height <= $span || $count < 2} {
+    return [list $iterms]
+  }
+  set located [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $located]
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
   set first [expr {round(double($count) * ($parts / 2) / $parts)}]
   return [concat \
-    [split_by_location [lmap entry [lrange $located 0 $first-1] {lindex $entry 2}] $limit] \
-    [split_by_location [lmap entry [lrange $located $first end] {lindex $entry 2}] $limit]]
+    [split_by_location [lmap entry [lrange $located 0 $first-1] {lindex $entry 2}] $limit $span] \
+    [split_by_location [lmap entry [lrange $located $first end] {lindex $entry 2}] $limit $span]]
 }
 
 # Split each clock gate into copies beside its registers
@@ -77,8 +78,11 @@ proc split_by_location {iterms limit} {
 # the free branches with delay buffers to match. That put gated and free
 # registers up to 400 ps apart and the insertion delay past 500 ps. Each copy
 # takes the same clock, enable and test enable, so the logic is unchanged,
-# and drives its few registers directly with a stronger gate.
+# and drives its few registers directly with a stronger gate. A copy's
+# registers also stay within a short span, since a gate with spread loads
+# broke the clock slew limit.
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set span [expr {round($clock_gate_span * $dbu)}]
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -93,7 +97,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
   set index 0
-  foreach group [split_by_location $sinks $clock_gate_fanout] {
+  foreach group [split_by_location $sinks $clock_gate_fanout $span] {
     set gate $inst
     if {$index > 0} {
       set gate [odb::dbInst_create $block $gate_master "[$inst getName]_$index"]
@@ -160,54 +164,84 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
-# Hang each macro clock pin on the nearest register leaf of its own net's tree
+# Give each macro its own clock buffer beside the nearest register leaf's
+# A macro hung on a register leaf added its pin and up to 75 um of wire to
+# that leaf, which broke the clock slew limit. A copy of the leaf's buffer on
+# the same input net, placed at the macro's clock pin, keeps the macro's
+# arrival with the leaf's registers.
 set leaves {}
+set macro_pins {}
+set macro_buffers 0
 foreach entry $macro_clocks {
   lassign $entry iterm source
+  set inst [$iterm getInst]
+  dict lappend macro_pins [list $inst $source] $iterm
+}
+dict for {key iterms} $macro_pins {
+  lassign $key inst source
   if {![dict exists $leaves $source]} {
     set candidates {}
     dict for {net loads} [tree_nets $source] {
       if {[lindex $loads 0] == 0} continue
-      set box ""
+      set driver ""
       foreach load [$net getITerms] {
         if {[$load isOutputSignal]} {
-          set box [[$load getInst] getBBox]
+          set driver [$load getInst]
         }
       }
-      if {$box eq ""} {
-        set box [[$net get1stBTerm] getBBox]
-      }
-      lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$driver eq ""} continue
+      set box [$driver getBBox]
+      lappend candidates [list $driver [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     dict set leaves $source $candidates
   }
-  set pin_box [$iterm getBBox]
+  set pin_box [[lindex $iterms 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach candidate [dict get $leaves $source] {
-    lassign $candidate net x y
+    lassign $candidate driver x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
-}
 
-# Give the trunks a double spacing, and a double width on the upper layers
+  # Copy the leaf's buffer onto the leaf's input net
+  set input [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$macro_buffers"]
+  set net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer getFirstOutput] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr macro_buffers
+  puts [format "cts: %s clocked by %s, a copy of %s %.1f um away" [$inst getName] [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+global_connect
+detailed_placement
+
+# Give the trunks a double spacing, and a wider wire on the upper layers
 # Trunk nets are those that drive only buffers of the tree. A double width on
 # M4 or M5 leaves notched metal at every via, which the router marks as
-# "Rect Only" and cannot clear, so those layers keep the default width.
+# "Rect Only" and cannot clear, so those layers keep the default width. M6
+# and M7 take three times the minimum, because the kit's rules forbid an even
+# multiple there (M6.W.3 flagged the short ends of a double-width trunk).
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name $clock_trunk_layers {
   set layer [$tech findLayer $name]
-  set factor [expr {$name in $clock_trunk_wide_layers ? 2.0 : 1.0}]
+  set factor 1.0
+  if {[dict exists $clock_trunk_widths $name]} {
+    set factor [dict get $clock_trunk_widths $name]
+  }
   lappend widths $name [expr {$factor * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
