@@ -26,8 +26,17 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $out_dir/scan_chains.tsv
 estimate_parasitics -placement
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports
 buffer_ports -inputs -outputs
+
+# Give each constant load a tie cell of its own
+# Synthesis leaves one tie cell of each kind, whose net ran along the whole
+# south edge to the buffers of the constant outputs and broke the slew limit.
+foreach tie [list $synth_tie_low $synth_tie_high] {
+  repair_tie_fanout -separation 1 [join $tie /]
+}
+
+# Repair slew, capacitance and fanout
 repair_design
 detailed_placement
 check_placement -verbose
