@@ -16,7 +16,7 @@ SHELL := /bin/bash
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit signoff FORCE
+.PHONY: feed-points ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit signoff FORCE
 
 # Stage inputs, stamped by content
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON)
@@ -109,6 +109,10 @@ ci-flow: place
 check-constraints:
 	MODE=func DATABASE=$(PLACED) $(OPENROAD) scripts/check_constraints.tcl
 	MODE=shift DATABASE=$(PLACED) $(OPENROAD) scripts/check_constraints.tcl
+
+# Feed points of the chip grid for the IR analysis
+feed-points: $(BUILD)/pdn/pdn.odb
+	DATABASE=$< OUTPUT=signoff/feed_points.toml $(OPENROAD) scripts/feed_points.tcl
 
 check-floorplan:
 	DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl

@@ -81,11 +81,28 @@ Power
 -----
 
 The block runs on one supply, ``VDD`` and ``VSS``, at the kit's nominal
-voltage. Its supply pins are the M8 straps. The chip grid must land on every
-M8 strap, at the points that the implementation's sign-off configuration
-lists as the feed points. The static IR-drop limit of 3% per rail holds for
-the block alone, from those points. In a chip, the chip grid's own drop adds
-to it, so the limit must be shared between the two levels.
+voltage. Its supply pins are the M8 straps, which run east to west over the
+whole width of the block, one pair every 21.6 um. The chip grid must cross the
+block with M9 straps running north to south, 40 um apart for each net, and
+land with vias on every M8 strap of the same net that they cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 strap centres, from the block's west edge
+     - Landing points
+   * - ``VDD``
+     - 20, 60, 100, 140, 180 and 220 um
+     - 54, on 9 M8 straps
+   * - ``VSS``
+     - 40, 80, 120, 160, 200 and 240 um
+     - 60, on 10 M8 straps
+
+The static IR-drop limit of 3% per rail holds for the block alone, fed only
+at those landing points, and the sign-off analysis is fed there. In a chip,
+the chip grid's own drop adds to it, so the limit must be shared between the
+two levels.
 
 Scan
 ----

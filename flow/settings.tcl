@@ -66,6 +66,11 @@ set m6_m7_cut_pitch 0.078
 set m7_m8_cut_pitch 0.114
 set m8_layer_resistance 8.4e-3
 
+# Chip grid over the block: M9 straps north to south, each net every 40 um,
+# landing on every M8 strap of its net that they cross
+set chip_strap_pitch 40.0
+set chip_strap_offsets {VDD 20.0 VSS 40.0}
+
 # Placement
 set tap_distance 25
 set place_density 0.60

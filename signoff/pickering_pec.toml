@@ -1,6 +1,6 @@
 # Pickering-PEC sign-off, frozen design
 
-include = "signoff/pickering_pec.limits.toml"
+include = ["signoff/pickering_pec.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
