@@ -32,7 +32,7 @@ signoff_step() {
 
 mkdir -p build/ci
 step model python3 -m unittest discover -s model/tests
-step function signoff_step build/ci/function.log signoff/pickering_pec.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff_step build/ci/function.log signoff/pickering_pec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow
 step faults make faults
 
