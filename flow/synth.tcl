@@ -35,8 +35,10 @@ opt_clean
 
 # Map to generic gates, with fast carry chains and no adder cells
 # Registers stay out of the read ports of inferred tables, where they would
-# lose their names.
-synth -top $design -noabc -nordff -extra-map $synth_extra_map
+# lose their names. State machines keep the RTL's encoding: with the
+# generator's frame state machine re-encoded, the sign-off comparison with the
+# RTL failed on it and on every register that it feeds.
+synth -top $design -noabc -nordff -nofsm -extra-map $synth_extra_map
 
 # Name each flop after its register
 splitnets
