@@ -90,7 +90,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
-set clock_gate_fanout 24
+set clock_gate_fanout 16
 set clock_gate_span 30
 set clock_gate_master ICGx4_ASAP7_75t_R
 set clock_trunk_layers {M4 M5 M6 M7}
