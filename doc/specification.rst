@@ -262,7 +262,10 @@ Clock gating
 
 Clock gates (``pec_clock_gate`` around the kit's integrated clock gate, test
 enable from ``scan_en``) stop the riBM between codewords, an idle generator,
-idle compare lanes and the reference loader.
+idle compare lanes and the reference loader. No gate is behind another: a
+compare lane's per-channel stores take the ungated clock with the lane's
+enable ANDed into their own, so that every gated register is one gate delay
+after the tree.
 
 Scan
 ----
@@ -359,14 +362,44 @@ a die of 260.4 by 200.3 um and a keep-out of 50.2 um.
   strap on M1 to M5 stops at the keep-out's edge. The M8 straps are the
   block's supply pins.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 39f04ca. From there on the outline below is
+fixed, and a change to the RTL needs a reason from a report, a review or a
+failing test. The figures come from the synthesis and floorplan of the second
+full pass (runs record 05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Standard cells after synthesis
+     - 74,639 cells, 10,322.6 um2
+   * - Macros
+     - 20, 14,981.1 um2
+   * - Die
+     - 260.442 by 200.340 um (1.30:1)
+   * - Core
+     - 258.282 by 198.180 um, 1.08 um inside the die
+   * - Keep-out
+     - 50.220 um square in the core's northeast corner
+   * - Starting utilization
+     - 51.9%
+
 Clock tree
 ----------
 
 ``core_clk`` enters on the south edge and is balanced across the two link
 regions, so that the registers at the PHY ports of both links arrive near
-the mean clock arrival. Macro clock pins hang on the register tree, and the
-trunks use a double-width rule on M5 and M6. ``apb_clk`` has its own small
-tree.
+the mean clock arrival. Each macro's clock pin is driven by its own copy of
+the nearest register leaf's buffer, on that leaf's input net, so that the
+macros arrive with the registers around them. A clock gate is copied so that
+each copy drives at most 16 registers within a span of 30 um, because the
+clock pins' slew limit is 60 ps at TT. The trunks take double spacing, and
+three times the minimum width on M6 and M7, where the kit forbids an even
+multiple. ``apb_clk`` has its own small tree.
 
 Late change
 -----------

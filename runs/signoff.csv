@@ -1,13 +1,17 @@
 name,figure,value
-pickering_pec,cell_area_um2,12573.2
+pickering_pec,bench_cycles,20974
+pickering_pec,bench_decoder_latency_cycles,25
+pickering_pec,bench_link_words_per_kcycle,1000
+pickering_pec,cell_area_um2,12482.5
 pickering_pec,core_area_um2,51186.3
 pickering_pec,die_area_um2,52177
-pickering_pec,excepted_endpoints,7890
+pickering_pec,excepted_endpoints,8022
 pickering_pec,exceptions,11
-pickering_pec,hold_slack_ns,0.014921
+pickering_pec,hold_slack_ns,0.007136
 pickering_pec,max_delays_ns,11.0666
 pickering_pec,period_ns,1.0666
-pickering_pec,power_mw,125.919
-pickering_pec,setup_slack_ns,0.056284
-pickering_pec,synth_cells,74710
-pickering_pec,timed_endpoints,54069
+pickering_pec,power_mw,126.202
+pickering_pec,setup_slack_ns,0.047518
+pickering_pec,synth_cells,74639
+pickering_pec,timed_endpoints,54125
+pickering_pec,wire_length_um,457059
