@@ -290,6 +290,12 @@ foreach corner $repair_corners {
     [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }
 
+# Repair slew and capacitance
+# The gate copies share their original's enable net, which now reaches many
+# more gates. Slew is repaired with a margin, because the routed wires come
+# out slower than these estimates.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # Repair setup, then hold, at both corners
 # Hold repair may use the kit's delay cells, which the list of cells not to
 # use bars with every other *xp* cell. With buffers alone it takes nearly

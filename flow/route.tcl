@@ -27,9 +27,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/congestion.rpt -verbose
 
-# Repair setup and hold against the global routes
+# Repair slew, setup and hold against the global routes
+# Slew keeps a margin: without one, 11 pins that met the limit here were up
+# to 0.351 ns against 0.32 once routed and extracted.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

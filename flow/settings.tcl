@@ -95,6 +95,8 @@ set clock_gate_span 30
 set clock_gate_master ICGx4_ASAP7_75t_R
 set clock_trunk_layers {M4 M5 M6 M7}
 set clock_trunk_widths {M6 3.0 M7 3.0}
+set slew_margin 15
+set cap_margin 10
 set setup_margin 20
 set hold_margin 25
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
