@@ -6,3 +6,5 @@ placement_ready_comb,2026-12-25,44a3285,2,placement,35.4,0,,0,,75108,10360,02_tr
 placement,2026-12-25,870aa34,2,placement,94.3,0,,,,74730,10318.6,02_trial_placement.rst
 first_full_pass,2026-12-25,24ed7f4,2,signoff,56.3,0,14.9,0,2,74710,12573,04_first_full_pass.rst
 second_full_pass,2026-12-25,0e3a94a,2,signoff,47.5,0,7.1,0,0,74639,12482.5,05_second_full_pass.rst
+third_pass,2026-12-25,25d0092,2,signoff,78.8,0,16.5,0,0,74639,12518.8,06_clock_slew_closure.rst
+fourth_pass,2026-12-25,8b64f69,2,signoff,75.7,0,11.2,0,0,74639,12521.3,06_clock_slew_closure.rst

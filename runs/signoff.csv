@@ -2,16 +2,16 @@ name,figure,value
 pickering_pec,bench_cycles,20974
 pickering_pec,bench_decoder_latency_cycles,25
 pickering_pec,bench_link_words_per_kcycle,1000
-pickering_pec,cell_area_um2,12482.5
+pickering_pec,cell_area_um2,12521.3
 pickering_pec,core_area_um2,51186.3
 pickering_pec,die_area_um2,52177
-pickering_pec,excepted_endpoints,8022
+pickering_pec,excepted_endpoints,8254
 pickering_pec,exceptions,11
-pickering_pec,hold_slack_ns,0.007136
+pickering_pec,hold_slack_ns,0.011153
 pickering_pec,max_delays_ns,11.0666
 pickering_pec,period_ns,1.0666
-pickering_pec,power_mw,126.202
-pickering_pec,setup_slack_ns,0.047518
+pickering_pec,power_mw,126.58
+pickering_pec,setup_slack_ns,0.075738
 pickering_pec,synth_cells,74639
-pickering_pec,timed_endpoints,54125
-pickering_pec,wire_length_um,457059
+pickering_pec,timed_endpoints,54353
+pickering_pec,wire_length_um,455234
