@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 50,000 cells; ceiling at twice the estimate
+# Ceiling at twice the requirements' estimate of 50,000 cells
 cells = 100000
 
 [limits]
@@ -91,3 +91,9 @@ min = 1000
 [[goal]]
 figure = "bench_decoder_latency_cycles"
 max = 27
+
+# Outline fixed at RTL freeze: 260.442 by 200.340 um (1.3:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 52170
+max = 52180
