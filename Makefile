@@ -23,7 +23,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON)
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(FLOW_COMMON)
 PDN_INPUTS := flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
-CTS_INPUTS := flow/cts.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
+CTS_INPUTS := flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
 ROUTE_INPUTS := flow/route.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
 FINISH_INPUTS := flow/finish.tcl flow/scan.tcl $(FLOW_COMMON)
 

@@ -327,7 +327,7 @@ module pickering_pec #(
   assign evt_tvalid      = evt_valid & core_rst_n;
   assign phy_ul_tx_valid = ul_tx_valid & {LINKS{core_rst_n}};
 
-  // Scan chains are stitched after placement
+  // Scan chains are stitched in the layout, by the placement step
   assign scan_out = '0;
 
 endmodule
