@@ -16,7 +16,7 @@ SHELL := /bin/bash
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: eco-tree eco-synth eco eco-views eco-frozen feed-points ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit signoff FORCE
+.PHONY: eco-tree eco-synth eco eco-logical eco-views eco-frozen feed-points ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit signoff FORCE
 
 # Stage inputs, stamped by content
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON)
@@ -145,14 +145,14 @@ SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
 CHECKS := $(BUILD)/checks
 OWN_CHECKS := signoff-scan-shift signoff-reset-x signoff-slvt signoff-utilization signoff-clocks
 
-.PHONY: own-signoff signoff-faults $(OWN_CHECKS)
+.PHONY: own-signoff signoff-faults signoff-count-placement $(OWN_CHECKS)
 
 signoff: views eco-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k own-signoff || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
-	$(MAKE) -k own-signoff FINAL=$(ECO_FINAL) SCAN_CHAINS=$(ECO_BUILD)/finish/scan_chains.tsv \
+	$(MAKE) -k own-signoff signoff-count-placement FINAL=$(ECO_FINAL) SCAN_CHAINS=$(ECO_BUILD)/finish/scan_chains.tsv \
 	  CHECKS=$(ECO_DIR)/checks SIGNOFF_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics || status=1; \
 	exit $$status
 
@@ -170,6 +170,9 @@ signoff-slvt:
 
 signoff-utilization:
 	scripts/signoff/database_check.sh utilization $(FINAL)
+
+signoff-count-placement:
+	scripts/signoff/database_check.sh count_placement $(FINAL)
 
 signoff-clocks:
 	scripts/signoff/clocks.sh $(CHECKS)/clocks $(FINAL) '$(SIGNOFF_PARASITICS)/{CORNER}.spef'
@@ -211,16 +214,38 @@ $(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(BUILD)/synth/$(DESIGN).v flow/eco_cones.t
 	ECO_NETLIST=$(ECO_NETLIST) FROZEN_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_CHANGED=eco/changed_registers.txt \
 	  ECO_PATCH=$@ $(OPENROAD) flow/eco_cones.tcl | tee $(ECO_DIR)/cones.log
 
-$(ECO_FINAL): $(ECO_DIR)/patch.tcl $(FINAL) flow/eco.tcl
+# The ECO's stages, stamped by content as the frozen stages are
+ECO_ROUTE_INPUTS := flow/eco.tcl flow/eco_patch.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/scan.tcl $(FLOW_COMMON)
+ECO_FIX_INPUTS := flow/eco_fix.tcl flow/eco_route.tcl $(FLOW_COMMON)
+ECO_LOGICAL_INPUTS := flow/eco_netlist.tcl flow/eco_patch.tcl $(FLOW_COMMON)
+ECO_ROUTED := $(ECO_BUILD)/route/eco_routed.odb
+ECO_LOGICAL := $(ECO_DIR)/logical/$(DESIGN).v
+
+$(ECO_DIR)/%.sha: FORCE
+	@scripts/stamp.sh $@ $($(shell echo $* | tr a-z- A-Z_)_INPUTS)
+
+$(ECO_ROUTED): $(ECO_DIR)/patch.tcl $(FINAL) $(ECO_DIR)/eco_route.sha
 	mkdir -p $(@D)
 	FROZEN_DB=$(FINAL) ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_OUT=$(ECO_BUILD) \
 	  $(OPENROAD) flow/eco.tcl | tee $(ECO_DIR)/eco.log
+
+# Post-route fix on the extracted ECO database
+$(ECO_FINAL): $(ECO_ROUTED) $(ECO_DIR)/eco_fix.sha
+	ECO_OUT=$(ECO_BUILD) $(OPENROAD) flow/eco_fix.tcl | tee $(ECO_DIR)/eco_fix.log
+
+# Reference netlist of the ECO: the frozen netlist with the patch applied
+eco-logical: $(ECO_LOGICAL)
+
+$(ECO_LOGICAL): $(ECO_DIR)/patch.tcl $(BUILD)/synth/$(DESIGN).v $(ECO_DIR)/eco_logical.sha
+	mkdir -p $(@D)
+	ECO_PATCH=$(ECO_DIR)/patch.tcl FROZEN_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_LOGICAL_NETLIST=$@ \
+	  $(OPENROAD) flow/eco_netlist.tcl | tee $(ECO_DIR)/logical.log
 
 # Hand-off views of the ECO database, by the frozen design's own targets
 # The tree's flow stages before routing do not exist, so its routed database
 # is taken as given (-o), and its views are written anew whenever the ECO
 # database is newer than they are.
-eco-views: $(ECO_BUILD)/finish/views.done
+eco-views: $(ECO_BUILD)/finish/views.done $(ECO_LOGICAL)
 
 $(ECO_BUILD)/finish/views.done: $(ECO_FINAL)
 	rm -rf $(ECO_BUILD)/finish

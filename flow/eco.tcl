@@ -3,6 +3,8 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/scan.tcl
+source flow/clock_groups.tcl
+source flow/eco_route.tcl
 
 set frozen_db $::env(FROZEN_DB)
 set patch_file $::env(ECO_PATCH)
@@ -27,208 +29,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Take the fill out
 remove_fillers
 
-# List the frozen cells
-set frozen_insts {}
-foreach inst [$block getInsts] {
-  dict set frozen_insts [$inst getName] 1
-}
-puts "eco: [dict size $frozen_insts] cells in the frozen layout without its fill"
-
-# Note each net whose pins change, where the sweep of dead gates starts
-set touched {}
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] 1
-  }
-}
-
-# Find the net on a pin of a frozen cell, giving it one if it has none
-proc pin_net {inst_name pin} {
-  global block
-  set inst [$block findInst $inst_name]
-  require {$inst ne "NULL"} "the frozen layout has [string map {\\ {}} $inst_name]"
-  set iterm [$inst findITerm $pin]
-  require {$iterm ne "NULL"} "[string map {\\ {}} $inst_name] has pin $pin"
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco_[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# Find the net that an input port drives past its port buffer
-proc port_net {name} {
-  global block
-  set bterm [$block findBTerm $name]
-  require {$bterm ne "NULL"} "the frozen layout has port $name"
-  set net [$bterm getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
-  }
-  return $net
-}
-
-# Read the patch
-set sources {}
-set gates {}
-set registers {}
-set changed {}
-proc eco_source {net kind args} {
-  global sources
-  dict set sources $net [list $kind {*}$args]
-}
-proc eco_gate {name master pins} {
-  global gates
-  dict set gates $name [list $master $pins]
-}
-proc eco_register {name master pins clock} {
-  global registers
-  dict set registers $name [list $master $pins $clock]
-}
-proc eco_changed {name net} {
-  global changed
-  dict set changed $name $net
-}
-source $patch_file
-puts "eco: patch of [dict size $gates] gates and [dict size $registers] registers, [dict size $changed] registers changed"
-
-# Give each net of the patch its net in the layout
-# A source on a new register gets the new register's output net.
-set nets {}
-set net_index 0
-proc patch_net {name} {
-  global nets sources registers block net_index
-  if {[dict exists $nets $name]} {
-    return [dict get $nets $name]
-  }
-  set net ""
-  if {[dict exists $sources $name]} {
-    set source [dict get $sources $name]
-    switch [lindex $source 0] {
-      port {
-        set net [port_net [lindex $source 1]]
-      }
-      pin {
-        lassign $source kind inst pin
-        if {![dict exists $registers $inst]} {
-          set net [pin_net $inst $pin]
-        }
-      }
-    }
-  }
-  if {$net eq ""} {
-    set net [odb::dbNet_create $block "eco_net_[incr net_index]"]
-  }
-  touch $net
-  dict set nets $name $net
-  return $net
-}
-
-# Create the gates of the cones under new names
-set new_insts {}
-set gate_insts {}
-dict for {name entry} $gates {
-  lassign $entry master_name pins
-  set master [$db findMaster $master_name]
-  require {$master ne "NULL"} "the kit has $master_name"
-  set inst [odb::dbInst_create $block $master "eco_[string map {\\ {}} $name]"]
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect [patch_net $net]
-  }
-  lappend new_insts $inst
-  lappend gate_insts $inst
-}
-
-# Create the new registers as scan flops under their own names
-set new_flops {}
-dict for {name entry} $registers {
-  lassign $entry master_name pins clock
-  set scan_name ""
-  foreach {plain scan} $scan_flop_map {
-    if {[regsub "^${plain}(\\d+)_" $master_name "${scan}\\1_" scan_name]} break
-    set scan_name ""
-  }
-  require {$scan_name ne ""} "new register [string map {\\ {}} $name] ($master_name) has a scan twin"
-  require {[$block findInst $name] eq "NULL"} "new register [string map {\\ {}} $name] is not in the frozen layout"
-  set inst [odb::dbInst_create $block [$db findMaster $scan_name] $name]
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect [patch_net $net]
-  }
-  lappend new_insts $inst
-  lappend new_flops [list $inst $clock]
-}
-
-# Move the changed registers onto their new cones
-foreach {name net} $changed {
-  set inst [$block findInst $name]
-  require {$inst ne "NULL"} "the frozen layout has [string map {\\ {}} $name]"
-  set iterm [$inst findITerm D]
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [patch_net $net]
-}
-
-# Remove the frozen gates that now drive nothing
-# Each removal can free the gates behind it, so the sweep runs until none is
-# left. Registers, clock gates, macros and cells without outputs stay.
-set removed {}
-set candidates [dict keys $touched]
-while {[llength $candidates]} {
-  set next {}
-  foreach net_name $candidates {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![dict exists $frozen_insts [$inst getName]]} continue
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
-      set used 0
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set out_net [$output getNet]
-        if {[$out_net getBTermCount] > 0} {
-          set used 1
-        }
-        foreach load [$out_net getITerms] {
-          if {[$load isInputSignal]} {
-            set used 1
-          }
-        }
-      }
-      if {$used} continue
-      set inputs {}
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend inputs [[$input getNet] getName]
-        }
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set out_net [$output getNet]
-          dict unset touched [$out_net getName]
-          odb::dbNet_destroy $out_net
-        }
-      }
-      lappend removed [string map {\\ {}} [$inst getName]]
-      odb::dbInst_destroy $inst
-      foreach input $inputs {
-        dict set touched $input 1
-        lappend next $input
-      }
-    }
-  }
-  set candidates $next
-}
-puts "eco: [llength $removed] frozen gates removed"
+# Apply the patch
+set eco_scan_registers 1
+source flow/eco_patch.tcl
 
 # Find a macro's box, a list of boxes' bounding box, and an instance's middle
 proc box_of {insts} {
@@ -363,6 +166,13 @@ foreach inst $gate_insts {
   $inst setPlacementStatus PLACED
 }
 
+# Keep a free site on each side of every new cell
+# A new cell that abutted a frozen one took the last access point of a frozen
+# pin, and the detailed router then stopped on that pin (DRT-1231).
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 1 1
+}
+
 # Legalize the new cells with every frozen cell held in place
 proc hold_frozen {status} {
   global block frozen_insts
@@ -404,10 +214,9 @@ hold_frozen PLACED
 # Clock the new registers from copies of the tree's nearest leaf cells
 # A register on the core clock gets a copy of the nearest leaf buffer on the
 # leaf's own input net, and a register behind a clock gate a copy of that
-# gate on the nearest leaf net, as the tree step built them. Each copy drives
-# at most the tree's clock gate fanout of registers that lie close together.
+# gate on the nearest leaf net. The registers are grouped as the tree step
+# groups a gate's registers, by fanout and span.
 set leaf_buffers {}
-set leaf_nets {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set output [[$inst getFirstOutput] getNet]
@@ -420,13 +229,22 @@ foreach entry $new_flops {
   lassign $entry inst clock
   dict lappend by_clock $clock $inst
 }
+set flop_link {}
+dict for {link flops} $by_link {
+  foreach inst $flops {
+    dict set flop_link [$inst getName] $link
+  }
+}
+set span [expr {round($clock_gate_span * $dbu)}]
+set enable_buffer_master BUFx12f_ASAP7_75t_R
 set clock_cells 0
 set clock_insts {}
+set enable_buffers {}
 dict for {clock flops} $by_clock {
   lassign $clock kind source
-  set order [serpentine $flops [lane_count $flops] 0]
-  for {set first 0} {$first < [llength $order]} {incr first $clock_gate_fanout} {
-    set group [lrange $order $first [expr {$first + $clock_gate_fanout - 1}]]
+  set clock_pins [lmap inst $flops {$inst findITerm CLK}]
+  foreach group_pins [split_by_location $clock_pins $clock_gate_fanout $span] {
+    set group [lmap iterm $group_pins {$iterm getInst}]
     set xs [lmap inst $group {lindex [middle $inst] 0}]
     set ys [lmap inst $group {lindex [middle $inst] 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -443,10 +261,24 @@ dict for {clock flops} $by_clock {
       set original [$block findInst $source]
       require {$original ne "NULL"} "the frozen layout has clock gate [string map {\\ {}} $source]"
       set cell [odb::dbInst_create $block [$original getMaster] "[$original getName]_eco_$clock_cells"]
-      foreach pin {ENA SE} {
-        [$cell findITerm $pin] connect [[$original findITerm $pin] getNet]
-        touch [[$original findITerm $pin] getNet]
+      [$cell findITerm SE] connect [[$original findITerm SE] getNet]
+      touch [[$original findITerm SE] getNet]
+
+      # Take the enable from a buffer of the link's own
+      # Straight from the frozen enable net, gate copies in both links'
+      # bands, over 100 um from its driver, missed setup at SS.
+      set link [dict get $flop_link [[lindex $group 0] getName]]
+      set key [list $source $link]
+      if {![dict exists $enable_buffers $key]} {
+        set enable [[$original findITerm ENA] getNet]
+        set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer_master] "[$original getName]_eco_enable_$link"]
+        [$buffer findITerm A] connect $enable
+        touch $enable
+        set buffered [odb::dbNet_create $block "[$enable getName]_eco_$link"]
+        [$buffer findITerm Y] connect $buffered
+        dict set enable_buffers $key $buffer
       }
+      [$cell findITerm ENA] connect [[[dict get $enable_buffers $key] findITerm Y] getNet]
       [$cell findITerm CLK] connect [[$leaf getFirstOutput] getNet]
       touch [[$leaf getFirstOutput] getNet]
     }
@@ -460,16 +292,35 @@ dict for {clock flops} $by_clock {
     incr clock_cells
   }
 }
-puts "eco: $clock_cells clock buffers and gate copies for the new registers"
+
+# Put each enable buffer in the middle of its gate copies
+dict for {key buffer} $enable_buffers {
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  lassign [box_of $loads] x0 y0 x1 y1
+  $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend clock_insts $buffer
+}
+foreach inst $clock_insts {
+  dpl::set_padding_inst $inst 1 1
+}
+puts "eco: $clock_cells clock buffers and gate copies, [dict size $enable_buffers] enable buffers for the new registers"
 
 # Stitch the new registers into the core chains
-# Each new register joins the chain whose registers lie nearest in x, at the
-# chain's end, ahead of the buffers that drive only its scan output. A buffer
-# whose output also feeds logic stays ahead of the new registers: taken as
-# part of the output's path, one such buffer in chain 11 put the new
-# registers into the path of the tracker's release logic.
+# The registers are shared out so that every core chain ends equally long,
+# each chain taking a run of them in order of x. A chain takes its run at its
+# end, ahead of the buffers that drive only its scan output. A buffer whose
+# output also feeds logic stays ahead of the new registers: taken as part of
+# the output's path, one such buffer in chain 11 put the new registers into
+# the path of the tracker's release logic.
 set chains [trace_scan_chains]
 set chain_middles {}
+set lengths {}
 foreach entry $chains {
   lassign $entry chain clock members
   if {$clock ne "core_clk"} continue
@@ -478,21 +329,39 @@ foreach entry $chains {
     lappend xs [lindex [middle [$block findInst [string map {\[ \\\[ \] \\\]} [lindex $member 0]]]] 0]
   }
   lappend chain_middles [list $chain [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]]
+  dict set lengths $chain [expr {[llength $members] - 1}]
 }
-set joining {}
-foreach entry $new_flops {
-  set inst [lindex $entry 0]
-  set x [lindex [middle $inst] 0]
-  set best ""
-  foreach chain_entry $chain_middles {
-    lassign $chain_entry chain chain_x
-    if {$best eq "" || abs($chain_x - $x) < $best_distance} {
-      set best $chain
-      set best_distance [expr {abs($chain_x - $x)}]
+
+# Find each chain's share, filling the shortest first
+set shares {}
+dict for {chain length} $lengths {
+  dict set shares $chain 0
+}
+for {set index 0} {$index < [llength $new_flops]} {incr index} {
+  set shortest ""
+  dict for {chain length} $lengths {
+    set total [expr {$length + [dict get $shares $chain]}]
+    if {$shortest eq "" || $total < $shortest_total} {
+      set shortest $chain
+      set shortest_total $total
     }
   }
-  dict lappend joining $best $inst
+  dict incr shares $shortest
 }
+
+# Give the chains runs of registers from west to east
+set by_x [lsort -integer -index 1 [lmap entry $new_flops {list [lindex $entry 0] [lindex [middle [lindex $entry 0]] 0]}]]
+set joining {}
+set first 0
+foreach chain_entry [lsort -integer -index 1 $chain_middles] {
+  set chain [lindex $chain_entry 0]
+  set count [dict get $shares $chain]
+  if {$count == 0} continue
+  dict set joining $chain [lmap entry [lrange $by_x $first [expr {$first + $count - 1}]] {lindex $entry 0}]
+  incr first $count
+}
+require {$first == [llength $new_flops]} "every new register joins a chain"
+
 # Give each new register the scan enable of the nearest frozen register
 # One enable net for a whole chain's new registers reached over 300 pins.
 set enables {}
@@ -525,9 +394,26 @@ dict for {chain flops} $joining {
   }
   touch $net
   $end disconnect
-  foreach inst [serpentine $flops [lane_count $flops] 0] {
+
+  # Take one link's band after the other, so the chain crosses between them once
+  set order {}
+  set reverse 0
+  foreach link [lsort -integer [dict keys $by_link]] {
+    set members [lsort -integer -index 1 [lmap inst $flops {
+      if {[dict get $flop_link [$inst getName]] != $link} continue
+      list $inst [lindex [middle $inst] 0]
+    }]]
+    if {$reverse} {
+      set members [lreverse $members]
+    }
+    lappend order {*}[lmap entry $members {lindex $entry 0}]
+    set reverse [expr {!$reverse}]
+  }
+  foreach inst $order {
     [$inst findITerm SI] connect $net
-    [$inst findITerm SE] connect [nearest $enables {*}[middle $inst]]
+    set enable [nearest $enables {*}[middle $inst]]
+    [$inst findITerm SE] connect $enable
+    touch $enable
     set net [[$inst findITerm QN] getNet]
     touch $net
   }
@@ -542,60 +428,22 @@ hold_frozen LOCKED
 detailed_placement
 hold_frozen PLACED
 check_placement
-proc destroy_wires {names} {
-  global block
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  puts "eco: old wires of $count changed nets removed"
-}
-
-# Route every net again, globally and then in detail
-# The incremental global route had not converged after 25 minutes on one
-# thread, with the frozen wires in place and the new gates still packed
-# around their sources. With the gates spread and only the changed nets'
-# wires removed, the detailed router stopped on a frozen pin that had lost
-# its access point (DRT-1231 on u_link[0].u_decoder.error_word[5]). Every
-# signal wire is therefore removed, and the nets are routed anew, as the
-# frozen flow routed them.
-set signal_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    lappend signal_nets [$net getName]
-  }
-}
-destroy_wires $signal_nets
+# Remove the old wires of the changed nets only
+# Every other net keeps its frozen wires. The global router still routes
+# every net, so that repair sees the new cells' nets beside the others.
+set frozen_rerouted [destroy_wires [dict keys $touched] "pins changed by the patch"]
 write_db $out_dir/route/eco_placed.odb
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/route/congestion_eco.rpt
 
-# Report the worst slack at each corner
-proc report_slack {label} {
-  global repair_corners
-  set lines {}
-  foreach corner $repair_corners {
-    set scene [sta::find_scene $corner]
-    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-    puts [format "eco: %s, %s setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
-    lappend lines [format "%s setup_ps %.1f hold_ps %.1f" $corner $setup $hold]
-  }
-  return $lines
-}
-
-# Repair against the global routes with buffers only
-# Every net is routed anew, so a frozen net may need a buffer too. Repair may
-# use only buffers and hold cells, and may not remove, clone or swap, so that
-# no frozen cell changes. A frozen buffer that repair resizes is given its
-# own master back.
-estimate_parasitics -global_routing
+# Repair with buffers only, on estimates from placement
+# Repair may use only buffers and hold cells, and may not remove, clone or
+# swap, so that no frozen cell changes. A frozen buffer that repair resizes
+# is given its own master back. The global router routes only the nets
+# without wires, and repair on its estimates stopped on a frozen net that
+# kept its wires, whose tree from global routes reached one of its four pins
+# (RSZ-0074), so repair takes Steiner trees instead.
+estimate_parasitics -placement
 report_slack "before repair"
 set masters {}
 foreach inst [$block getInsts] {
@@ -603,10 +451,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
   }
 }
-set eco_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set net_pins [routed_net_pins]
 set_dont_use [get_lib_cells *]
 unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
-set buffers_only {-skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
 repair_timing -hold -hold_margin $hold_margin {*}$buffers_only
@@ -620,42 +467,28 @@ dict for {name master} $masters {
   }
 }
 puts "eco: $restored frozen cells given their own master back after repair"
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_insts [$inst getName]]} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
 hold_frozen LOCKED
 detailed_placement
 hold_frozen PLACED
 check_placement
+incr frozen_rerouted [destroy_wires [changed_nets $net_pins] "buffered by repair"]
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/route/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_slack "at global route"
+estimate_parasitics -placement
+report_slack "repaired"
 
-# Fill the rows again, as the frozen layout was filled before its detailed route
-set fill_masters {}
-foreach vt $vt_flavours {
-  foreach cell $fill_cells {
-    lappend fill_masters ${cell}_ASAP7_75t_[dict get $vt_tags $vt]
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement
-
-# Route in detail
-detailed_route \
-  -output_drc $out_dir/route/drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
-set antennas [check_antennas -report_file $out_dir/route/antenna.rpt]
-set violations 0
-set report [open $out_dir/route/drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
+# Fill and route in detail
+fill_rows
+lassign [route_in_detail $out_dir/route/drc_eco.rpt] violations access_nets
+set antennas [check_antennas -report_file $out_dir/route/antenna_eco.rpt]
 puts "eco: $violations routing violations, $antennas antenna violations"
-write_db $out_dir/route/final.odb
+puts "eco: $frozen_rerouted routed nets lost their wires to the patch and repair, [llength $access_nets] more to pin access"
+write_db $out_dir/route/eco_routed.odb
 
 # Record what the ECO changed
 set added 0
@@ -670,16 +503,6 @@ close $stream
 puts "eco: [llength $removed] frozen cells removed, $added cells added, fill included"
 
 # Report the slack on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/route/final.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $out_dir/route/final.spef
-}
-set summary [open $out_dir/route/slack.txt w]
-puts $summary [join [report_slack extracted] "\n"]
-puts $summary "routing_violations $violations"
-puts $summary "antenna_violations $antennas"
-close $summary
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
+extract_and_report $out_dir/route/eco_routed.spef $out_dir/route/slack_routed.txt [list \
+  "routing_violations $violations" "antenna_violations $antennas" \
+  "rerouted_nets $frozen_rerouted" "access_rerouted_nets [llength $access_nets]"]

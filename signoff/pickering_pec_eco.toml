@@ -9,7 +9,7 @@ include = [
 design = "build/pickering_pec_eco/tree/design.rebased.json"
 
 [files]
-synth = "build/pickering_pec_eco/tree/build/pickering_pec/synth/pickering_pec.v"
+synth = "build/pickering_pec_eco/logical/pickering_pec.v"
 odb = "build/pickering_pec_eco/tree/build/pickering_pec/route/final.odb"
 gds = "build/pickering_pec_eco/tree/build/pickering_pec/finish/pickering_pec.gds"
 

@@ -1,0 +1,85 @@
+# Post-route fix of the ECO
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/eco_route.tcl
+
+set out_dir $::env(ECO_OUT)/route
+
+# Read the routed ECO with its extracted wires at the slow and fast corners
+# Repair takes the trees of changed nets from placement. The global router
+# has no routes for nets that have wires, and repair on its estimates
+# stopped on u_regs.u_counters.snapshot_enable, whose tree from global routes
+# reached one of its five pins (RSZ-0074).
+set ::clock_tree_built 1
+load_checkpoint $out_dir/eco_routed.odb $repair_corners
+set_propagated_clock [all_clocks]
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  read_spef -corner $corner $out_dir/eco_routed.spef
+}
+report_slack "routed"
+report_check_types -max_slew -violators
+
+# Repair slew, setup and hold on the extracted wires with buffers only
+# The margins are the flow's, so that sign-off's own extraction, which reads
+# a few picoseconds apart, still passes.
+remove_fillers
+set cells {}
+set masters {}
+foreach inst [$block getInsts] {
+  lappend cells [$inst getName]
+  dict set masters [$inst getName] [$inst getMaster]
+}
+set net_pins [routed_net_pins]
+set_dont_use [get_lib_cells *]
+unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
+repair_timing -hold -hold_margin $hold_margin {*}$buffers_only
+set restored 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  require {$inst ne "NULL"} "repair keeps cell [string map {\\ {}} $name]"
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+set added [expr {[llength [$block getInsts]] - [llength $cells]}]
+puts "eco: repair added $added buffers; $restored cells given their own master back"
+report_slack "repaired, changed nets estimated"
+
+# Legalize the new buffers with every other cell held
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
+hold_cells $cells LOCKED
+detailed_placement
+hold_cells $cells PLACED
+check_placement
+
+# Route the changed nets again
+set rerouted [destroy_wires [changed_nets $net_pins] "buffered by the fix"]
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $out_dir/congestion_fix.rpt
+fill_rows
+lassign [route_in_detail $out_dir/drc.rpt] violations access_nets
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+puts "eco: $violations routing violations, $antennas antenna violations"
+puts "eco: the fix rerouted $rerouted nets, and [llength $access_nets] more to pin access"
+write_db $out_dir/final.odb
+
+# Report the slack on extracted wires
+extract_and_report $out_dir/final.spef $out_dir/slack.txt [list \
+  "routing_violations $violations" "antenna_violations $antennas" \
+  "fix_buffers $added" "fix_rerouted_nets $rerouted" "access_rerouted_nets [llength $access_nets]"]
+report_check_types -max_slew -violators
