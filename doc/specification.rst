@@ -430,22 +430,56 @@ builds the frozen release. The ECO is built as follows.
    register and of each register listed in ``eco/changed_registers.txt``, back
    to registers, ports and macros.
 #. ``flow/eco.tcl`` copies those gates and registers into the frozen routed
-   database, moves the changed registers onto their new cones and removes the
-   frozen gates that then drive nothing. No frozen cell moves, and from then on
-   none is resized or removed.
+   database (``flow/eco_patch.tcl``), moves the changed registers onto their
+   new cones and removes the frozen gates that then drive nothing. No frozen
+   cell moves, and from then on none is resized or removed.
 #. Each link's new registers are placed in a band along the inner edge of its
    reorder macros. The copied gates are spread by the global placer with every
-   other cell held.
-#. Each group of at most 16 new registers is clocked by a copy of the nearest
-   leaf buffer, on that leaf's input net, or by a copy of the snapshot clock
-   gate on the nearest leaf net, as the clock tree step built the frozen
-   ones. The new registers join the end of the core chain nearest to them in
-   x, ahead of the buffers that drive only its scan output.
-#. Every signal net is routed anew, as the frozen flow routed it, and
-   repair may then add only buffers and hold cells. No frozen cell is
-   resized, swapped or removed by repair. The ECO's hand-off views are written
-   by the frozen design's own targets.
+   other cell held. Every new cell keeps a free site on each side, so that it
+   takes no access point from a frozen pin.
+#. The new registers are grouped by the clock tree step's own rule
+   (``flow/clock_groups.tcl``: at most 16 registers within a 30 um span).
+   Each group is clocked by a copy of the nearest leaf buffer, on that leaf's
+   input net, or by a copy of the snapshot clock gate on the nearest leaf
+   net. The gate copies of each link take the snapshot enable from a buffer
+   of that link's own, placed among them.
+#. The new registers are shared among the 16 core chains so that every chain
+   ends equally long, each chain taking a run of them in order of x, one
+   link's band after the other, ahead of the buffers that drive only its scan
+   output.
+#. Only the nets whose pins the patch changes lose their wires. Every other
+   net keeps its frozen wires. Repair on placement estimates may add only
+   buffers and hold cells, and repairs hold only where it is missed; a net
+   that repair splits is routed anew too. Where the detailed router finds a
+   pin without an access point (DRT-1231), that pin's net is routed anew, for
+   at most four rounds.
+#. ``flow/eco_fix.tcl`` repairs slew, setup and hold on the extracted ECO
+   database with buffers only, to a hold margin of 10 ps, and routes the nets
+   that it changes.
+
+The ECO's hand-off views are written by the frozen design's own targets.
+``flow/eco_netlist.tcl`` applies the same patch to the frozen synthesized
+netlist. This logical ECO netlist is the reference of the equivalence check,
+so every unchanged unit is compared with its own frozen gates.
 
 ``signoff/pickering_pec_eco.toml`` signs off the ECO to the frozen design's
 limits, with a ``[frozen]`` table that holds the ports, pins, pin order,
-outline and placement of the frozen database.
+outline and placement of the frozen database. The late change adds its own
+targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Per-channel counts equal to the testbench's reference in every run
+     - no mismatch
+     - the patched testbench, sign-off ``bench``
+   * - Count registers beside their link's reorder macros
+     - within 50 um of the nearest macro of the link
+     - ``make signoff-count-placement``
+   * - Every frozen limit
+     - as the frozen design
+     - ``signoff run signoff/pickering_pec_eco.toml``

@@ -42,7 +42,7 @@ set_dont_use [get_lib_cells *]
 unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
-repair_timing -hold -hold_margin $hold_margin {*}$buffers_only
+repair_timing -hold -hold_margin $eco_hold_margin {*}$buffers_only
 set restored 0
 dict for {name master} $masters {
   set inst [$block findInst $name]

@@ -5,6 +5,12 @@ set eco_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_AS
 set buffers_only {-skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
 set eco_route_rounds 4
 
+# Repair hold only below a small margin
+# The frozen layout signed off with 12.7 ps of hold at FF. At the flow's own
+# margin of 25 ps, repair of the ECO put 1,764 hold buffers into frozen paths
+# that had signed off, so the ECO repairs only what falls below this.
+set eco_hold_margin 10
+
 # Remove the wires of the named nets
 proc destroy_wires {names label} {
   global block

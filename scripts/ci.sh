@@ -6,20 +6,54 @@ set -u
 passed=0
 failed=0
 failures=()
+mkdir -p build/ci
+
+# Count a finished step
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "== $name: passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED in $seconds s"
+  fi
+}
 
 step() {
   local name=$1
   shift
   echo "== $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: passed in $((SECONDS - start)) s"
+  "$@"
+  record "$name" $? $((SECONDS - start))
+}
+
+# Start a step beside the others, its output in its own log
+background() {
+  local name=$1
+  shift
+  echo "== $name: started beside the flow: $*"
+  (
+    start=$SECONDS
+    "$@" > "build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/$name.status"
+  ) &
+}
+
+# Collect a step started beside the others
+collect() {
+  local name=$1
+  echo "== $name: log follows"
+  cat "build/ci/$name.log"
+  local status=1 seconds=0
+  if [ -f "build/ci/$name.status" ]; then
+    read -r status seconds < "build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name: FAILED in $((SECONDS - start)) s"
+    echo "== $name: ended without a status"
   fi
+  record "$name" "$status" "$seconds"
 }
 
 # Judge a signoff run by its verdict line
@@ -30,12 +64,18 @@ signoff_step() {
   tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-mkdir -p build/ci
+# The benches run beside the flow, which takes most of the time
+rm -f build/ci/*.status
 step model python3 -m unittest discover -s model/tests
-step function signoff_step build/ci/function.log signoff/pickering_pec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step eco-tree make eco-tree
-step eco-function signoff_step build/ci/eco_function.log signoff/pickering_pec_eco.toml --only design,bench --out build/signoff/ci-eco-function
+background function signoff_step build/ci/function.verdict.log signoff/pickering_pec.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+background eco-function signoff_step build/ci/eco_function.verdict.log signoff/pickering_pec_eco.toml \
+  --only design,bench --out build/signoff/ci-eco-function
 step flow make ci-flow
+wait
+collect function
+collect eco-function
 step faults make faults
 
 echo "ci: failed steps: ${failures[*]:-none}"
