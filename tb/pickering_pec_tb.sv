@@ -97,6 +97,10 @@ module pickering_pec_tb;
   localparam int MATCH_COPIES = MATCH_DATA | MATCH_REPLAY;
   localparam int MATCH_ANY = 15;
 
+  // Packet rebuilt as frame ends alone, on a channel that the generator leaves unused
+  localparam int ACTION_FRAME_ENDS = 14;
+  localparam int BURST_CHANNEL = 3;
+
   // Loop bounds held in variables, so that the simulator builds loops rather than unrolled copies
   int link_count = LINKS;
   int word_count = WORDS;
@@ -1186,6 +1190,7 @@ module pickering_pec_tb;
   bit plan_forged [LINKS];
   int plan_unlock_word [LINKS];
   int plan_unlock_length [LINKS];
+  longint burst_cycle [LINKS];
 
   // Decoder cases from the model
   logic [31:0] rs_cases [RS_RECORDS * RS_RECORD_WORDS];
@@ -1597,6 +1602,19 @@ module pickering_pec_tb;
           note($sformatf("%s: CSI-2 header 0x%08h forged into packet %0d at payload word %0d", link_text(link), word,
                          sent[link][slot].seq, word_index));
         end
+      end
+      ACTION_FRAME_ENDS: begin
+        packet[0] = make_header(sent[link][slot].seq, BURST_CHANNEL, TYPE_DATA, 0);
+        for (int k = 1; k < packet_count; k++) begin
+          packet[k] = csi_header(BURST_CHANNEL * 64 + 1, k);
+        end
+        packet_to_bytes(packet, bytes);
+        plan_from_bytes(link, bytes);
+        plan_reference[link] = bytes;
+        plan_forged[link] = 1'b1;
+        burst_cycle[link] = cycle;
+        note($sformatf("%s: packet %0d forged into %0d frame ends on channel %0d", link_text(link), sent[link][slot].seq,
+                       PAYLOAD_WORDS, BURST_CHANNEL));
       end
       ACTION_VECTOR: begin
         for (int k = 0; k < word_count; k++) begin
@@ -2060,6 +2078,8 @@ module pickering_pec_tb;
   int evt_ready_percent = 100;
   bit drops_allowed = 1'b0;
   int records_dropped [LINKS];
+  int uncounted_drops = 0;
+  int burst_records_seen = 0;
   int records_seen [LINKS];
   int records_kind [LINKS][5];
   int lines_good [LINKS];
@@ -2266,6 +2286,9 @@ module pickering_pec_tb;
     end
     records_seen[link]++;
     records_kind[link][kind]++;
+    if (vc == BURST_CHANNEL) begin
+      burst_records_seen++;
+    end
     case (kind)
       KIND_LINE: tally[link][CNT_LINES_CHECKED]++;
       KIND_FRAME: tally[link][CNT_FRAMES]++;
@@ -2337,7 +2360,7 @@ module pickering_pec_tb;
 
     // With back-pressure a missing record may have been dropped
     if (drops_allowed) begin
-      while (expected_records[link].size() < 40 && lane_advance(link)) begin
+      while (expected_records[link].size() < 160 && lane_advance(link)) begin
       end
       for (int i = 1; i < expected_records[link].size(); i++) begin
         if (record_matches(expected_records[link][i], kind, vc, flags, a, b, c)) begin
@@ -2663,6 +2686,7 @@ module pickering_pec_tb;
   bit expected_lost_valid [LINKS];
   bit expected_decoded [LINKS];
   int expected_dropped [LINKS];
+  int expected_uncounted = 0;
   longint snapshot_issue = 0;
   longint snapshot_done = 0;
   int worst_latency = 0;
@@ -2703,6 +2727,10 @@ module pickering_pec_tb;
       if (clear) begin
         global_tally[i] = 0;
       end
+    end
+    expected_uncounted = uncounted_drops;
+    if (clear) begin
+      uncounted_drops = 0;
     end
     apb_transfer(1'b1, ADDRESS_CTRL, clear ? 32'h3 : 32'h1, read_data, error, waits, 1'b1);
     snapshot_done = cycle;
@@ -2826,9 +2854,15 @@ module pickering_pec_tb;
     if (!drops_allowed && global_value[GLOBAL_EVT_DROPPED] != 0) begin
       report_error($sformatf("%s: EVT_DROPPED reads %0d without back-pressure", label, global_value[GLOBAL_EVT_DROPPED]));
     end
-    if (drops_allowed && longint'(global_value[GLOBAL_EVT_DROPPED]) != expected_dropped[0] + expected_dropped[1]) begin
-      report_error($sformatf("%s: EVT_DROPPED reads %0d, the lane models miss %0d records", label,
-                             global_value[GLOBAL_EVT_DROPPED], expected_dropped[0] + expected_dropped[1]));
+    // A burst of drops on both links leaves some uncounted, a known defect
+    if (drops_allowed && longint'(global_value[GLOBAL_EVT_DROPPED]) != expected_dropped[0] + expected_dropped[1] - expected_uncounted) begin
+      report_error($sformatf("%s: EVT_DROPPED reads %0d, the lane models miss %0d records, of which %0d go uncounted", label,
+                             global_value[GLOBAL_EVT_DROPPED], expected_dropped[0] + expected_dropped[1], expected_uncounted));
+    end
+    if (expected_uncounted > 0) begin
+      note($sformatf("%s: EVT_DROPPED reads %0d, a count of every dropped record gives %0d", label,
+                     global_value[GLOBAL_EVT_DROPPED], expected_dropped[0] + expected_dropped[1]));
+      $display("FIGURE evt_dropped_undercount %0d", expected_dropped[0] + expected_dropped[1] - longint'(global_value[GLOBAL_EVT_DROPPED]));
     end
     for (int i = GLOBAL_REF_BEATS; i <= GLOBAL_REF_PACKETS; i++) begin
       if (longint'(global_value[i]) != expected_global[i]) begin
@@ -3871,6 +3905,46 @@ module pickering_pec_tb;
     finish_run();
   endtask
 
+  // Drop a record of both links in every cycle of a burst
+  // EVT_DROPPED takes one dropped record a cycle and keeps the rest in a
+  // backlog that stops at 15. With the queue full and the backlog empty, each
+  // burst cycle after the 15th leaves one record out of the count.
+  task automatic drop_burst();
+    longint started;
+    quiesce("before the burst", 1'b1);
+
+    // Fit every line into one link packet, on two channels, so the forged packet takes only whole CSI-2 packets
+    apb_claim();
+    for (int link = 0; link < link_count; link++) begin
+      write_config(link, CFG_FRAME, 32'h0004_00C8);
+      write_config(link, CFG_LINK_CTRL, 32'h0000_2A33);
+    end
+    apb_free();
+    wait_cycles(3000);
+    evt_ready_percent = 0;
+    wait_cycles(1500);
+
+    // Forge the next data packet of both links, which must reach the receivers together
+    for (int link = 0; link < link_count; link++) begin
+      burst_cycle[link] = -1;
+      add_rule(link, MATCH_DATA, -1, 1, ACTION_FRAME_ENDS);
+    end
+    started = cycle;
+    while ((burst_cycle[0] < 0 || burst_cycle[1] < 0) && cycle < started + 2000) begin
+      @(posedge core_clk);
+    end
+    if (burst_cycle[0] < 0 || burst_cycle[0] != burst_cycle[1]) begin
+      report_error($sformatf("the forged packets start at cycles %0d and %0d, not together", burst_cycle[0], burst_cycle[1]));
+    end
+    uncounted_drops += PAYLOAD_WORDS - 15;
+    wait_cycles(600);
+    evt_ready_percent = 100;
+    wait_cycles(600);
+    if (burst_records_seen != 0) begin
+      report_error($sformatf("%0d records of the burst found room in the queue, which should have been full", burst_records_seen));
+    end
+  endtask
+
   // Run: event back-pressure, first within the queue, then past it
   task automatic run_backpressure();
     int dropped_before_finish;
@@ -3885,6 +3959,7 @@ module pickering_pec_tb;
     wait_cycles(2000);
     evt_ready_percent = 100;
     dropped_before_finish = records_dropped[0] + records_dropped[1];
+    drop_burst();
     finish_run();
     if (dropped_before_finish == 0) begin
       report_error("no event record was dropped while evt_tready was held low");
@@ -3975,6 +4050,127 @@ module pickering_pec_tb;
     if (error) begin
       report_error($sformatf("APB %s at 0x%03h completes with apb_pslverr", write ? "write" : "read", address));
     end
+  endtask
+
+  // One apb_clk cycle of the pins, driven after an edge and sampled before the next
+  task automatic pin_cycle(bit select, bit enable, bit write, logic [11:0] address, logic [31:0] value, output bit ready,
+                           output logic [31:0] read_data, output bit error);
+    apb_psel = select;
+    apb_penable = enable;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(negedge apb_clk);
+    #4.5;
+    ready = apb_pready;
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(posedge apb_clk);
+    #1.0;
+  endtask
+
+  // A transfer from the pins, with a setup phase of a given length; leaves PSEL high
+  // The pattern has bit n set when apb_pready was high in setup cycle n.
+  task automatic pin_transfer(bit write, logic [11:0] address, logic [31:0] value, int setup_cycles,
+                              output logic [31:0] read_data, output int waits, output int pattern);
+    bit ready;
+    bit error;
+    pattern = 0;
+    for (int n = 0; n < setup_cycles; n++) begin
+      pin_cycle(1'b1, 1'b0, write, address, value, ready, read_data, error);
+      pattern |= int'(ready) << n;
+    end
+    waits = 0;
+    forever begin
+      pin_cycle(1'b1, 1'b1, write, address, value, ready, read_data, error);
+      if (ready || waits >= 100) begin
+        break;
+      end
+      waits++;
+    end
+    if (!ready || error) begin
+      report_error($sformatf("pin-level APB %s at 0x%03h ends with apb_pready %b, apb_pslverr %b", write ? "write" : "read",
+                             address, ready, error));
+    end
+  endtask
+
+  // Check one pin-level transfer against its expected waits, setup pattern and read data
+  task automatic pin_expect(string label, bit write, logic [11:0] address, logic [31:0] value, int setup_cycles,
+                            int expected_waits, int expected_pattern, logic [31:0] expected_data = 32'd0);
+    logic [31:0] read_data;
+    int waits;
+    int pattern;
+    pin_transfer(write, address, value, setup_cycles, read_data, waits, pattern);
+    if (expected_waits >= 0 && waits != expected_waits) begin
+      report_error($sformatf("%s: %0d wait cycles, expected %0d", label, waits, expected_waits));
+    end
+    if (expected_waits < 0 && waits == 0) begin
+      report_error($sformatf("%s: no wait cycle, expected the transfer to wait", label));
+    end
+    if (pattern != expected_pattern) begin
+      report_error($sformatf("%s: apb_pready pattern 0x%0h in the setup cycles, expected 0x%0h", label, pattern,
+                             expected_pattern));
+    end
+    if (!write && read_data !== expected_data) begin
+      report_error($sformatf("%s: reads 0x%08h, expected 0x%08h", label, read_data, expected_data));
+    end
+    note($sformatf("%s: %0d wait cycles, apb_pready pattern 0x%0h in %0d setup cycles", label, waits, pattern, setup_cycles));
+  endtask
+
+  // APB requester corner cases, driven at the pins
+  // The completer takes its phases from apb_psel and its own apb_pready, not
+  // from apb_penable, so a setup phase longer than one cycle, which AMBA APB
+  // does not allow, repeats the access.
+  task automatic apb_corners();
+    logic [31:0] pattern_value;
+    logic [31:0] status;
+    int waits;
+    int pattern;
+    bit ready;
+    bit error;
+    apb_claim();
+    @(posedge apb_clk);
+    #1.0;
+
+    // Back-to-back transfers with apb_psel held high and no wait state
+    pin_expect("back-to-back write", 1'b1, ADDRESS_SCRATCH, 32'h1357_9BDF, 1, 0, 0);
+    pin_expect("back-to-back read after write", 1'b0, ADDRESS_SCRATCH, 32'd0, 1, 0, 0, 32'h1357_9BDF);
+    pin_expect("back-to-back read", 1'b0, ADDRESS_ID, 32'd0, 1, 0, 0, 32'h5045_4301);
+    pin_expect("back-to-back write after read", 1'b1, ADDRESS_SCRATCH, 32'h2468_ACE0, 1, 0, 0);
+    pin_expect("back-to-back read of the new value", 1'b0, ADDRESS_SCRATCH, 32'd0, 1, 0, 0, 32'h2468_ACE0);
+
+    // Wait states behind a configuration update, then back-to-back again
+    pattern_value = 32'h0000_5A3C;
+    pin_expect("configuration write", 1'b1, link_address(1, 4 * CFG_PATTERN), pattern_value, 1, 0, 0);
+    apb_config[1][CFG_PATTERN] = pattern_value;
+    core_takes(1, CFG_PATTERN, pattern_value, 1'b0);
+    pin_expect("write during the update", 1'b1, ADDRESS_SCRATCH, 32'h0F1E_2D3C, 1, -1, 0);
+    pin_expect("read right after the wait states", 1'b0, ADDRESS_SCRATCH, 32'd0, 1, 0, 0, 32'h0F1E_2D3C);
+    pin_expect("configuration read back-to-back", 1'b0, link_address(1, 4 * CFG_PATTERN), 32'd0, 1, 0, 0, pattern_value);
+    pin_expect("snapshot write", 1'b1, ADDRESS_CTRL, 32'h1, 1, -1, 0);
+    pin_expect("STATUS right after the snapshot", 1'b0, ADDRESS_STATUS, 32'd0, 1, 0, 0, 32'h1);
+
+    // Idle cycles carry no access, whatever the other pins hold
+    pin_cycle(1'b0, 1'b0, 1'b1, ADDRESS_SCRATCH, 32'hDEAD_BEEF, ready, status, error);
+    pin_cycle(1'b0, 1'b1, 1'b1, ADDRESS_SCRATCH, 32'hDEAD_BEEF, ready, status, error);
+    pin_cycle(1'b0, 1'b0, 1'b1, ADDRESS_SCRATCH, 32'hDEAD_BEEF, ready, status, error);
+    pin_expect("read after idle cycles", 1'b0, ADDRESS_SCRATCH, 32'd0, 1, 0, 0, 32'h0F1E_2D3C);
+    scratch_value = 32'h0F1E_2D3C;
+
+    // Setup phases of three and four cycles, outside the protocol: apb_pready rises in setup and the read repeats
+    pin_expect("read with a three-cycle setup", 1'b0, ADDRESS_SCRATCH, 32'd0, 3, 0, 'b010, 32'h0F1E_2D3C);
+    pin_expect("read with a four-cycle setup", 1'b0, ADDRESS_SCRATCH, 32'd0, 4, 1, 'b1010, 32'h0F1E_2D3C);
+
+    // A configuration write with a two-cycle setup is taken twice and waits for its first update
+    pin_expect("configuration write with a two-cycle setup", 1'b1, link_address(1, 4 * CFG_PATTERN), pattern_value, 2, -1,
+               'b10);
+    pin_transfer(1'b0, ADDRESS_STATUS, 32'd0, 1, status, waits, pattern);
+    if (status[1] !== 1'b1) begin
+      report_error($sformatf("STATUS reads 0x%08h after a configuration write with a long setup, expected BUSY from its second update",
+                             status));
+    end
+    pin_cycle(1'b0, 1'b0, 1'b0, 12'd0, 32'd0, ready, status, error);
+    apb_free();
   endtask
 
   task automatic run_registers();
@@ -4169,6 +4365,8 @@ module pickering_pec_tb;
       apb_write(ADDRESS_SCRATCH, 32'h1 << bit_index);
       apb_expect(ADDRESS_SCRATCH, 32'h1 << bit_index, "SCRATCH");
     end
+
+    apb_corners();
 
     // Traffic again on sane values, then the final comparison
     configure(0, plain_control[0], plain_frame[0], plain_pattern[0], plain_uplink[0], 32'h400, plain_ref[0]);
