@@ -449,3 +449,65 @@ builds the frozen release. The ECO is built as follows.
 ``signoff/pickering_pec_eco.toml`` signs off the ECO to the frozen design's
 limits, with a ``[frozen]`` table that holds the ports, pins, pin order,
 outline and placement of the frozen database.
+
+Known defects
+-------------
+
+The frozen RTL has two known defects. Neither touches the links, the
+decoding or the comparison of lines, and the ECO release keeps both. The
+testbench checks the defective behaviour exactly, so a change to it is
+noticed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 27 27
+
+   * - Defect
+     - Effect
+     - Seen by
+     - Plan
+   * - ``EVT_DROPPED`` undercount
+     - In every cycle in which both links drop an event record while 15
+       earlier drops still wait to be counted, one record is left out of
+       ``EVT_DROPPED``
+     - Software that reads ``EVT_DROPPED`` while both links give records in
+       nearly every cycle and ``evt_tready`` is held low
+     - Fixed in a later revision. Until then, software takes the number of
+       dropped records from the link counters
+   * - APB phases taken without ``apb_penable``
+     - A setup phase longer than one cycle raises ``apb_pready`` in the setup
+       phase and performs the access again
+     - Only a requester that breaks AMBA APB. Every compliant requester is
+       served correctly
+     - Fixed in a later revision. Until then, the block must be driven by a
+       compliant APB bridge
+
+The event queue reports its drops as a pulse of one record per cycle. When
+both links drop a record in one cycle, the second waits in a 4-bit backlog,
+and the backlog stops at 15. It shrinks by one in each cycle in which no
+record is dropped, so it fills only when both links give records in nearly
+every cycle for more than 15 cycles. Ordinary frames give a record every few
+tens of cycles and never fill it. A payload of short packets, such as a run of
+frame ends, does. The bench's ``test=backpressure`` run forges one such packet
+of 55 frame ends on both links in the same cycle while the queue is full.
+``EVT_DROPPED`` then reads 112 where 152 records were dropped, 40 short, one
+for each burst cycle after the 15th (``signoff run signoff/pickering_pec.toml
+--only lock,design,bench,coverage``, ``FIGURE evt_dropped_undercount``). A
+drop can also be counted up to 15 cycles late, so a snapshot taken during such
+a burst puts it in the next interval. The link counters ``LINES_CHECKED``,
+``FRAMES``, ``FORMAT_ERRORS`` and ``LOST`` count every record whether or not
+it is dropped. To get the exact number of dropped records, take their sum over
+both links after the event stream has drained, and subtract the records that
+you received.
+
+The APB completer decides each access from ``apb_psel`` and its own
+``apb_pready`` and never reads ``apb_penable``. A compliant requester gives a
+setup phase of exactly one cycle, so the decision always falls in it. The
+``test=registers`` run drives the pins with back-to-back transfers that hold
+``apb_psel`` high, wait states behind a configuration update and a snapshot,
+and idle cycles in which the other pins change, and each completes as the
+interface document states. With a setup phase of three cycles, ``apb_pready``
+is high in the second, and a read is performed twice. A configuration write
+with a two-cycle setup waits for its own update and then sends a second one.
+Read data and register values stay correct, but an access with side effects,
+such as a ``CTRL`` write, can be repeated.
