@@ -174,6 +174,18 @@ signoff-utilization:
 signoff-clocks:
 	scripts/signoff/clocks.sh $(CHECKS)/clocks $(FINAL) '$(SIGNOFF_PARASITICS)/{CORNER}.spef'
 
+# Hand-off views read back, and the timing model against flat timing
+# The views of the ECO are checked by FINAL=$(ECO_FINAL), as own-signoff does.
+VIEWS_DIR = $(patsubst %/route/final.odb,%/finish,$(FINAL))
+OWN_CHECKS += check-views check-model-timing
+.PHONY: check-views check-model-timing
+
+check-views:
+	scripts/signoff/views.sh $(CHECKS)/views $(VIEWS_DIR)
+
+check-model-timing:
+	scripts/signoff/model_timing.sh $(CHECKS)/model_timing $(VIEWS_DIR)
+
 # Each own sign-off script fails on its deliberately broken input
 signoff-faults:
 	tests/faults/signoff/run.sh
