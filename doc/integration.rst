@@ -1,40 +1,247 @@
 Pickering-PEC integration notes
 ===============================
 
-These notes tell you what the chip around ``pickering_pec`` must provide and
-what it gets. The ports and registers are defined in the Pickering-PEC
-interface document, and the floorplan and clocking in the Pickering-PEC
-specification.
+``pickering_pec`` is a flat hard block of 260.442 by 200.340 um with a fixed
+outline, fixed pins and fixed macro placement from RTL freeze on. It is
+handed off twice: the frozen release and the ECO release of the late change,
+which drops into the same place. These notes tell you what the chip around it
+must provide and what it gets. The ports and registers are defined in the
+Pickering-PEC interface document, and the floorplan and clocking in the
+Pickering-PEC specification.
 
-Placement in the chip
----------------------
+Unless a table says otherwise, its figures come from the frozen release's
+views of the fourth pass (commit 8b64f69, runs record 06), read back by
+``make check-views`` and ``make check-model-timing``, whose reports go to
+``build/pickering_pec/checks/views`` and ``build/pickering_pec/checks/model_timing``.
 
-The block is flat and has a fixed outline, fixed pins and fixed macro
-placement from RTL freeze on. Its symbol ports are on the west edge, link 0
-to the north, so the PHY must sit to the west. The streams, APB, clocks,
-resets and test ports are on the south edge.
+Pins
+----
 
-The northeast corner of the block is kept free for the chip's thermal and
-process monitor. The block has no cells, macros or wires on M1 to M5 there.
-Chip wiring on M6 and above may pass over it.
+The symbol ports are on the west edge, link 0 to the north, so the PHY must
+sit to the west. The streams, APB, clocks, resets and test ports are on the
+south edge, east of the link 1 macros.
 
-Clocks and resets
------------------
+.. list-table:: Signal pins in the LEF abstract (``make check-views``)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - ``phy_*`` of link 0 (bits [31:0] and [0])
+     - West
+     - M4
+     - 133
+     - y 100.2 to 158.2
+   * - ``phy_*`` of link 1 (bits [63:32] and [1])
+     - West
+     - M4
+     - 133
+     - y 31.7 to 77.1
+   * - ``core_clk``
+     - South
+     - M5
+     - 1
+     - x 156.2
+   * - ``evt_t*``, ``apb_*``, ``apb_clk``, resets, ``scan_*``, ``test_mode``
+     - South
+     - M5
+     - 191
+     - x 157.3 to 182.1
+   * - ``ref_t*``
+     - South
+     - M5
+     - 131
+     - x 188.6 to 248.7
+
+Every pin is one shape on the edge. ``make check-views`` writes the edge,
+layer and centre of each pin to ``lef_pins.tsv`` in its report folder, and
+fails if a pin leaves its edge, its layer or its link's band, or if the DEF
+places it elsewhere than the LEF.
+
+Monitor keep-out
+----------------
+
+The chip's thermal and process monitor goes in the block's northeast
+corner. The keep-out is a square of a quarter of the outline's height,
+rounded to whole rows: 50.220 um from (210.222, 150.120) to
+(260.442, 200.340) um in the block's coordinates, as ``make check-views``
+derives it from the floorplan settings.
+
+.. list-table:: Blockages over the keep-out
+   :header-rows: 1
+
+   * - View
+     - Blockage
+   * - Layout (DEF, GDS)
+     - A hard placement blockage and routing obstructions on M1 to M5. No
+       row, rail or strap on M1 to M5 enters it (``make check-floorplan``)
+   * - LEF abstract
+     - Obstructions on M1 to M8 and on the threshold-voltage layers over the
+       whole outline, the keep-out included
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
+so it does not open the keep-out. Chip wiring may cross the block only on M9
+and above. To place the monitor in the corner, you must let it overlap the
+block in the chip floorplan, or write the abstract again with the keep-out
+cut from its M1 to M5 obstructions.
+
+Power
+-----
+
+The block runs on one supply, ``VDD`` and ``VSS``. Its supply pins are the M8
+straps, 1.6 um wide, which run east to west from x 1.08 to 259.362 um.
+
+.. list-table:: Supply pins in the LEF abstract (``make check-views``)
+   :header-rows: 1
+
+   * - Net
+     - Straps on M8
+     - Strap centres (y, um)
+   * - ``VDD``
+     - 9
+     - 5.08 to 177.88, every 21.6
+   * - ``VSS``
+     - 10
+     - 3.08 to 197.48, every 21.6
+
+The chip grid must cross the block with M9 straps running north to south, 40
+um apart for each net, and land with vias on every M8 strap of the same net
+that they cross. The IR analysis of the block is fed only at these landing
+points, which ``signoff/feed_points.toml`` lists (written by
+``make feed-points``). ``make check-views`` fails if a landing point misses
+the LEF's supply pin of its net.
+
+.. list-table:: Chip grid over the block
+   :header-rows: 1
+
+   * - Net
+     - M9 strap centres, from the block's west edge
+     - Landing points
+   * - ``VDD``
+     - 20, 60, 100, 140, 180 and 220 um
+     - 54, on 9 M8 straps
+   * - ``VSS``
+     - 40, 80, 120, 160, 200 and 240 um
+     - 60, on 10 M8 straps
+
+The specification limits static IR drop to 3% per rail and does not split
+that limit between the block and the chip. The sign-off of the fourth pass
+(``signoff run signoff/pickering_pec.toml``, runs record 06) measured the
+block alone, fed at the landing points, with the specification's macro powers
+(2.0 mW per 256x64, 3.0 mW per 256x128, 1.2 mW per 64x64) and the sustained
+workload's activity, 126.6 mW in all:
+
+.. list-table:: Static IR drop of the block
+   :header-rows: 1
+
+   * - Rail
+     - Block, landing points to cells
+     - Left for the chip grid within 3%
+   * - ``VDD``
+     - 2.27% (15.9 mV)
+     - 0.73%
+   * - ``VSS``
+     - 2.22% (15.5 mV)
+     - 0.78%
+
+The two drops add, so the chip grid's own drop at the landing points must
+stay within the right-hand column if the total is to hold 3%. The worst
+points lie at the link 1 delay buffers, whose power is the specification's
+figure rather than a model's, so the drop figures are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - What the chip provides
+   * - ``core_clk``
+     - 937.5 MHz (1066.6 ps) from the PHY's symbol clock divided to the word
+       rate, on the south edge. In scan shift, 100 MHz
+   * - ``apb_clk``
+     - 100 MHz, any phase relation to ``core_clk``
+
+The block balances ``core_clk`` across both links, so the PHY sees one mean
+arrival for all its ports. The clock script (``make signoff-clocks``, which
+runs ``scripts/signoff/clocks.sh`` on the routed database of the fourth pass
+with the sign-off's extracted parasitics) measured the trees in functional
+mode from the port to every register and macro clock pin:
+
+.. list-table:: Insertion delay and skew (``make signoff-clocks``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion delay, min to max (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 12,097
+     - 291.6 to 347.5
+     - 321.3
+     - 55.9
+   * - ``core_clk``
+     - TT
+     - 12,097
+     - 219.7 to 261.4
+     - 242.4
+     - 41.7
+   * - ``core_clk``
+     - FF
+     - 12,097
+     - 179.1 to 214.1
+     - 197.9
+     - 35.1
+   * - ``apb_clk``
+     - SS
+     - 275
+     - 208.3 to 235.0
+     - 222.2
+     - 26.7
+   * - ``apb_clk``
+     - TT
+     - 275
+     - 146.7 to 164.5
+     - 155.7
+     - 17.9
+   * - ``apb_clk``
+     - FF
+     - 275
+     - 112.5 to 125.8
+     - 119.0
+     - 13.4
+
+The skew at the port registers alone, which the port budgets depend on, was
+26.0 ps at SS against a limit of 53.3 ps (sign-off of the fourth pass). The
+timing models include the insertion delay in their setup, hold and clock to
+output figures, so you time the block with an ideal clock at its pin.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
      - What the chip provides
-   * - ``core_clk``
-     - 937.5 MHz from the PHY's symbol clock divided to the word rate. The
-       block balances its tree across both links, so the PHY sees one mean
-       arrival for all its ports
-   * - ``apb_clk``
-     - 100 MHz, any phase relation to ``core_clk``
    * - ``core_rst_n``, ``apb_rst_n``
-     - Active low, asserted at any time, held for at least 4 ``apb_clk``
-       periods (40 ns). They may be asserted alone or together
+     - Active low, asserted at any time, alone or together, held for at
+       least 4 ``apb_clk`` periods (40 ns, 38 ``core_clk`` cycles). Release
+       is synchronized inside the block in both domains
+
+The minimum length is derived in the interface document ("Resets"). In
+``test_mode`` the reset synchronizers pass the reset pins straight through, so
+the tester controls every reset. ``ref_tready``, ``evt_tvalid`` and
+``phy_ul_tx_valid`` fall as soon as ``core_rst_n`` is asserted, through one
+gate from the reset pin. Their path from ``core_rst_n`` is bounded in the
+constraints to one ``core_clk`` period, and the timing models carry it as a
+combinational arc.
 
 Port timing
 -----------
@@ -61,9 +268,172 @@ block's port registers. The chip must meet them outside the block.
      - 4.5 ns in and out, in scan shift at 100 MHz
      - BUFx2 drive, 4 fF load
 
-``ref_tready``, ``evt_tvalid`` and ``phy_ul_tx_valid`` fall as soon as
-``core_rst_n`` is asserted, through one gate from the reset pin. Their path
-from ``core_rst_n`` is bounded in the constraints.
+In the SDC views, each budget names as its reference pin the register clock
+pin nearest the mean arrival, so the budgets hold only against this layout's
+tree. ``apb_paddr[1:0]``, ``apb_pstrb`` and ``apb_penable`` reach no cell, and
+ten outputs are tied (``evt_tlast``, ``evt_tdata[63,59,55:51]``,
+``phy_ul_tx_data[54,22]``), so the models have no arc for them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is written by ``write_timing_model`` in a session of its own
+corner, from the functional constraints without their port drivers. Before you
+use them, note what they leave out:
+
+- The memory macros have typical views only, so every timing, power and drop
+  figure through a macro, the models' included, is an estimate.
+- The models carry no on-chip variation: ``write_timing_model`` sets the
+  block's 5% derates aside, and no clock uncertainty is in them.
+- Each output has one clock to output figure, the latest arrival, which the
+  chip's hold analysis also uses. The earliest arrival is shorter, up to
+  179 ps on the event stream at SS (table below).
+- Only the functional mode is modelled. Time scan shift on the netlist with
+  the shift SDC view.
+- ``VDD`` and ``VSS`` appear in the models as plain input pins.
+
+``make check-model-timing`` times every port through the SS and FF models,
+each instantiated in a wrapper, and flat on the routed netlist with the SPEF
+of that corner and the functional SDC view, one corner per session. Both
+sides use the SDC's drivers and loads and a zero port delay, and the flat
+side keeps the 5% derates. The table gives, for each port group, the
+worst flat figure less the worst model figure in ps. A positive setup, hold
+or late clock to output difference, and a negative early one, means that the
+model is optimistic.
+
+.. list-table:: Flat timing less model at the worst port of each group, ps (``make check-model-timing``)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS
+     - FF
+   * - PHY downlink in
+     - Setup
+     - +24.4
+     - +14.2
+   * -
+     - Hold
+     - +21.9
+     - +13.3
+   * - PHY uplink in
+     - Setup
+     - +27.9
+     - +15.5
+   * -
+     - Hold
+     - +25.5
+     - +14.5
+   * - PHY downlink out
+     - Clock to output, late
+     - +27.9
+     - +15.6
+   * -
+     - Clock to output, early
+     - -34.4
+     - -19.5
+   * - PHY uplink out
+     - Clock to output, late
+     - +33.1
+     - +18.3
+   * -
+     - Clock to output, early
+     - -38.1
+     - -21.8
+   * - Reference stream
+     - Setup
+     - +27.7
+     - +16.8
+   * -
+     - Hold
+     - +19.0
+     - +11.4
+   * -
+     - Clock to output, late
+     - +38.4
+     - +22.2
+   * -
+     - Clock to output, early
+     - -105.0
+     - -60.6
+   * - Event stream
+     - Setup
+     - +31.8
+     - +17.5
+   * -
+     - Hold
+     - +25.9
+     - +14.6
+   * -
+     - Clock to output, late
+     - +40.3
+     - +22.2
+   * -
+     - Clock to output, early
+     - -178.9
+     - -103.2
+   * - APB
+     - Setup
+     - +38.8
+     - +29.2
+   * -
+     - Hold
+     - +26.3
+     - +7.7
+   * -
+     - Clock to output, late
+     - +44.1
+     - +16.4
+   * -
+     - Clock to output, early
+     - -11.9
+     - -12.2
+   * - Scan ports (apb_clk)
+     - Setup
+     - +5.1
+     - +8.7
+   * - Scan ports (core_clk)
+     - Setup
+     - +29.0
+     - +16.4
+   * - Scan ports (apb_clk)
+     - Hold
+     - +31.1
+     - +10.6
+   * - Scan ports (core_clk)
+     - Hold
+     - +21.5
+     - +14.3
+   * - Scan ports (apb_clk)
+     - Clock to output, late
+     - +36.0
+     - +12.6
+   * - Scan ports (core_clk)
+     - Clock to output, late
+     - +32.3
+     - +18.7
+   * - Scan ports (apb_clk)
+     - Clock to output, early
+     - -27.3
+     - -20.1
+   * - Scan ports (core_clk)
+     - Clock to output, early
+     - -35.6
+     - -20.2
+   * - Resets
+     - Setup
+     - +33.4
+     - +19.0
+   * -
+     - Reset to output
+     - +25.0
+     - +13.3
+
+The differences were not split into their causes. Apart from the early clock
+to output figures, which the models lack, they are of the size of the 5%
+derates over the data path and the clock tree, 5 to 44 ps. You must add
+them to the models' figures, or derate the models in the chip's analysis, to
+keep the block's sign-off margins at its ports.
 
 PHY
 ---
@@ -77,76 +447,95 @@ generator then sends idle packets while its window is full.
 After a core reset the block ignores received traffic for 1024 cycles, so the
 PHY needs no flush.
 
-Power
------
-
-The block runs on one supply, ``VDD`` and ``VSS``, at the kit's nominal
-voltage. Its supply pins are the M8 straps, which run east to west over the
-whole width of the block, one pair every 21.6 um. The chip grid must cross the
-block with M9 straps running north to south, 40 um apart for each net, and
-land with vias on every M8 strap of the same net that they cross:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - M9 strap centres, from the block's west edge
-     - Landing points
-   * - ``VDD``
-     - 20, 60, 100, 140, 180 and 220 um
-     - 54, on 9 M8 straps
-   * - ``VSS``
-     - 40, 80, 120, 160, 200 and 240 um
-     - 60, on 10 M8 straps
-
-The static IR-drop limit of 3% per rail holds for the block alone, fed only
-at those landing points, and the sign-off analysis is fed there. In a chip,
-the chip grid's own drop adds to it, so the limit must be shared between the
-two levels.
-
 Scan
 ----
 
-.. list-table::
+Every flip-flop but those of the reset synchronizers is on one of 17 chains.
+In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+In functional use both must be 0.
+
+.. list-table:: Scan chains of the frozen release (``scan_chains.tsv``)
    :header-rows: 1
 
-   * - Chain
+   * - Chains
      - Clock
      - Ports
-   * - 0 to 15
+     - Flip-flops per chain
+   * - 3, 6, 8, 10, 11
      - ``core_clk``
-     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 755
+   * - 0 to 15, the others
+     - ``core_clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 754
    * - 16
      - ``apb_clk``
      - ``scan_in[16]``, ``scan_out[16]``
+     - 271
 
-In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
-In ``test_mode`` the reset synchronizers pass the reset pins straight
-through, so the tester controls every reset. The chains invert, because the
-kit's scan flip-flop has only an inverted output: the implementation's chain
-list gives the parity of each chain.
+The chains invert, because the kit's scan flip-flop has only an inverted
+output. The chain list gives each flip-flop's position and parity, and is
+checked against the netlist by ``make check-views``. Use the chain list of
+the release that you test.
 
 Late change
 -----------
 
 The per-channel counts of uncorrectable codewords and retransmissions are
-added by an ECO on the frozen routed database. Both releases are handed off.
-In the frozen release, APB offsets 0x80 to 0xBF of each link block read as 0.
-In the ECO release, offsets 0x80 to 0xA0 hold the nine counts of the
-interface's "Per-channel counts" section, and 0xA4 to 0xBF read as 0. The
-outline, the pins, their order and the macros are the same in both, so the
-ECO release drops into the frozen release's place in the chip. Nine more
-registers per link appear in the scan chains that take the new flip-flops, so
-use the chain list of the release that you test.
+added by an ECO on the frozen routed database. In the frozen release, offsets
+B+0x80 to B+0xBF of each link block (B = 0x100 x (n+1)) read as 0. In the ECO
+release, B+0x80 to B+0xA0 hold the nine counts of the interface's
+"Per-channel counts" section, and B+0xA4 to B+0xBF read as 0.
+
+For integration, nothing else changes: the outline, the pins, their order
+and layers, the supply straps and the macros are the same in both releases,
+so the ECO release drops into the frozen release's place, on the same chip
+grid. The ECO adds registers to some chains (the longest held 1,023
+flip-flops in the ECO layout of runs record 07), so its chain list differs.
+Its views are checked by the same targets with
+``FINAL=build/pickering_pec_eco/tree/build/pickering_pec/route/final.odb``.
+
+ECO figures to be filled in: insertion delay and skew, IR drop, and the
+model differences of the ECO release. Its layout is being rebuilt, and none
+of these has been measured on it yet.
 
 Hand-off views
 --------------
 
-``make views`` builds the frozen release's GDS, LEF abstract, Liberty views
-for the SS, TT and FF corners, sign-off netlist, SPEF for each corner and the
-SDC of each mode under ``build/pickering_pec/finish``. ``make eco-views``
-builds the same views of the ECO release under
-``build/pickering_pec_eco/tree/build/pickering_pec/finish``. Each Liberty
-view is written in a session of its own corner, from the functional
-constraints without their port drivers. The Liberty and every timing figure
-through a macro rest on typical-only memory views and are estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/pickering_pec/finish``
+     - Built by
+   * - GDS
+     - ``pickering_pec.gds``
+     - ``make views``
+   * - LEF abstract
+     - ``pickering_pec.lef``
+     - ``make views``
+   * - Sign-off netlist
+     - ``pickering_pec.v``
+     - ``make views``
+   * - Layout
+     - ``pickering_pec.def``
+     - ``make views``
+   * - Parasitics
+     - ``pickering_pec_ss.spef``, ``_tt``, ``_ff``
+     - ``make views``
+   * - Timing models
+     - ``pickering_pec_ss.lib``, ``_tt``, ``_ff``
+     - ``make views``
+   * - Constraints
+     - ``pickering_pec_func.sdc``, ``pickering_pec_shift.sdc``
+     - ``make views``
+   * - Scan chain list
+     - ``scan_chains.tsv``
+     - ``make views``
+
+``make eco-views`` builds the same views of the ECO release under
+``build/pickering_pec_eco/tree/build/pickering_pec/finish``. The kit has one
+set of extraction rules, so the three SPEF files hold the same extraction.
+The GDS keeps the memory macros as empty cells, because the kit gives them
+no layout, so you must merge the macros' own layout in the chip.
