@@ -44,7 +44,8 @@ south edge, east of the link 1 macros.
      - M5
      - 1
      - x 156.2
-   * - ``evt_t*``, ``apb_*``, ``apb_clk``, resets, ``scan_*``, ``test_mode``
+   * - ``evt_t*``, ``apb_*`` (``apb_clk`` and ``apb_rst_n`` included),
+       ``core_rst_n``, ``scan_*``, ``test_mode``
      - South
      - M5
      - 191
@@ -494,7 +495,8 @@ so the ECO release drops into the frozen release's place, on the same chip
 grid. The ECO adds registers to some chains (the longest held 1,023
 flip-flops in the ECO layout of runs record 07), so its chain list differs.
 Its views are checked by the same targets with
-``FINAL=build/pickering_pec_eco/tree/build/pickering_pec/route/final.odb``.
+``FINAL=build/pickering_pec_eco/tree/build/pickering_pec/route/final.odb
+CHECKS=build/pickering_pec_eco/checks``, as ``make signoff`` runs them.
 
 ECO figures to be filled in: insertion delay and skew, IR drop, and the
 model differences of the ECO release. Its layout is being rebuilt, and none
