@@ -276,7 +276,7 @@ balanced in length and stitched by location. No chain ends on a
 synchronizer's first stage. The scan ports are in the RTL. Placement swaps
 the flip-flops for the kit's scan flip-flops before global placement, so the
 placer sees their size, and stitches the chains by location after it. At two
-links the core chains hold 755 or 756 flip-flops and the ``apb_clk`` chain
+links the core chains hold 754 or 755 flip-flops and the ``apb_clk`` chain
 271. The kit's scan flip-flop has only an inverted output, so the chains
 invert, and the chain list written with the layout gives each flop's
 parity.
@@ -465,7 +465,8 @@ so every unchanged unit is compared with its own frozen gates.
 ``signoff/pickering_pec_eco.toml`` signs off the ECO to the frozen design's
 limits, with a ``[frozen]`` table that holds the ports, pins, pin order,
 outline and placement of the frozen database. The late change adds its own
-targets.
+targets. The figures named ``bench_*`` are the sign-off's, from ``FIGURE``
+lines that the patched testbench prints at the end of each run.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +477,14 @@ targets.
      - Measured by
    * - Per-channel counts equal to the testbench's reference in every run
      - no mismatch
-     - the patched testbench, sign-off ``bench``
+     - ``bench_max_channel_count_mismatches``
+   * - Every run compares each of the 18 per-channel counts at least once
+     - at least 18 comparisons a run
+     - ``bench_min_channel_counts_compared``
+   * - Some run counts uncorrectable codewords and retransmissions by channel
+     - at least 1 of each
+     - ``bench_max_channel_uncorrectable_counted``,
+       ``bench_max_channel_retransmissions_counted``
    * - Count registers beside their link's reorder macros
      - within 50 um of the nearest macro of the link
      - ``make signoff-count-placement``

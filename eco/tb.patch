@@ -44,7 +44,7 @@
  
    // Rule matches by packet type
    localparam int MATCH_DATA = 1 << TYPE_DATA;
-@@ -102,6 +121,7 @@
+@@ -106,6 +125,7 @@
    int word_count = WORDS;
    int packet_count = PACKET_WORDS;
    int counter_count = COUNTERS;
@@ -52,7 +52,7 @@
  
    typedef byte unsigned codeword_t [240];
    typedef logic [31:0] line_t [WORDS];
-@@ -315,6 +335,111 @@
+@@ -319,6 +339,111 @@
      end
    endfunction
  
@@ -164,16 +164,22 @@
    function automatic logic [31:0] map_word(logic [31:0] value);
      logic [31:0] levels;
      for (int m = 0; m < 8; m++) begin
-@@ -1201,7 +1326,7 @@
+@@ -1206,7 +1331,13 @@
    codeword_t rx_reference [LINKS];
  
    // Tallies since the last clear, in register order
 -  longint tally [LINKS][COUNTERS];
 +  longint tally [LINKS][TALLIES];
++
++  // Figures of the per-channel counts over a run
++  int channel_compared = 0;
++  int channel_mismatches = 0;
++  longint channel_uncorrectable_seen = 0;
++  longint channel_retransmissions_seen = 0;
    longint global_tally [3];
  
    // Last codeword report expected in LAST_CW
-@@ -1227,7 +1352,7 @@
+@@ -1232,7 +1363,7 @@
        trk_held[link][s] = 1'b0;
        trk_forged[link][s] = 1'b0;
      end
@@ -182,7 +188,7 @@
        tally[link][i] = 0;
      end
      last_correctable[link] = 1'b0;
-@@ -1259,6 +1384,7 @@
+@@ -1264,6 +1395,7 @@
      end
      if (good && kind == TYPE_REPLAY) begin
        tally[link][CNT_REPLAYS_RECEIVED]++;
@@ -190,7 +196,7 @@
      end
      if (good && (kind == TYPE_DATA || kind == TYPE_REPLAY)) begin
        if (ahead(seq, trk_expected[link]) < WINDOW && !trk_held[link][seq]) begin
-@@ -1325,6 +1451,48 @@
+@@ -1330,6 +1462,48 @@
      tracker_release(link);
    endfunction
  
@@ -239,7 +245,7 @@
    // A complete codeword as the decoder sees it
    function automatic void codeword_complete(int link);
      codeword_t received;
-@@ -1384,6 +1552,9 @@
+@@ -1389,6 +1563,9 @@
      end
      last_correctable[link] = correctable;
      last_header[link] = header;
@@ -249,7 +255,7 @@
      tracker_takes(link, correctable, header, content, rx_forged[link]);
    endfunction
  
-@@ -1489,6 +1660,11 @@
+@@ -1494,6 +1671,11 @@
      packet_t packet;
      rule_t rule;
      logic [31:0] word;
@@ -261,7 +267,7 @@
  
      slot = index % RING;
      plan_index[link] = index;
-@@ -1604,6 +1780,36 @@
+@@ -1622,6 +1804,36 @@
          end
          plan_vector[link] = rule.value;
        end
@@ -298,7 +304,7 @@
        default: ;
      endcase
    endfunction
-@@ -1678,6 +1884,10 @@
+@@ -1696,6 +1908,10 @@
  
    function automatic void push_downlink(int link, logic [31:0] data, logic start);
      int position;
@@ -309,7 +315,7 @@
      position = int'(fifo_in[link] % FIFO_SIZE);
      fifo_data[link][position] = data;
      fifo_start[link][position] = start;
-@@ -2655,7 +2865,7 @@
+@@ -2678,7 +2894,7 @@
    logic [31:0] last_cw_value [LINKS];
    logic [31:0] latency_value [LINKS];
    logic [31:0] global_value [3];
@@ -318,7 +324,7 @@
    longint expected_global [3];
    bit expected_correctable [LINKS];
    logic [31:0] expected_header [LINKS];
-@@ -2678,7 +2888,7 @@
+@@ -2702,7 +2918,7 @@
      end
      snapshot_issue = cycle;
      for (int link = 0; link < link_count; link++) begin
@@ -327,7 +333,7 @@
          expected_count[link][i] = tally[link][i];
          if (clear) begin
            tally[link][i] = 0;
-@@ -2711,9 +2921,10 @@
+@@ -2739,9 +2955,10 @@
      end
    endtask
  
@@ -340,7 +346,7 @@
          apb_read(link_address(link, 'h40 + 4 * i), counter_value[link][i]);
        end
        apb_read(link_address(link, OFFSET_LAST_CW), last_cw_value[link]);
-@@ -2725,6 +2936,12 @@
+@@ -2753,6 +2970,12 @@
    endtask
  
    function automatic string counter_name(int index);
@@ -353,7 +359,7 @@
      case (index)
        CNT_CW_RECEIVED: return "CW_RECEIVED";
        CNT_CW_CORRECTED: return "CW_CORRECTED";
-@@ -2741,7 +2958,8 @@
+@@ -2769,7 +2992,8 @@
        CNT_LINES_CHECKED: return "LINES_CHECKED";
        CNT_LINES_BAD: return "LINES_BAD";
        CNT_FRAMES: return "FRAMES";
@@ -363,7 +369,7 @@
      endcase
    endfunction
  
-@@ -2749,21 +2967,31 @@
+@@ -2777,24 +3001,41 @@
    task automatic check_counters(string label);
      bit near;
      longint record_sum;
@@ -392,11 +398,21 @@
 +              || longint'(counter_value[link][i]) > expected_count[link][i] + open) begin
 +            report_error($sformatf("%s %s: %s reads %0d, expected %0d to %0d", label, link_text(link), counter_name(i),
 +                                   counter_value[link][i], expected_count[link][i], expected_count[link][i] + open));
++            channel_mismatches++;
 +          end
          end else if (longint'(counter_value[link][i]) != expected_count[link][i]) begin
            report_error($sformatf("%s %s: %s reads %0d, expected %0d", label, link_text(link), counter_name(i),
                                   counter_value[link][i], expected_count[link][i]));
-@@ -2776,6 +3004,34 @@
++          if (i >= CNT_UNCORRECTABLE_VC0 && i <= CNT_UNATTRIBUTED) begin
++            channel_mismatches++;
++          end
++        end
++        if (i >= CNT_UNCORRECTABLE_VC0 && i <= CNT_UNATTRIBUTED && !near) begin
++          channel_compared++;
+         end
+       end
+       note($sformatf("%s %s: received %0d, corrected %0d (%0d bytes), uncorrectable %0d, framing %0d, released %0d, lost %0d, requests %0d, replays %0d, lines %0d, frames %0d",
+@@ -2804,6 +3045,42 @@
                       counter_value[link][CNT_REQUESTS], counter_value[link][CNT_REPLAYS_SENT],
                       counter_value[link][CNT_LINES_CHECKED], counter_value[link][CNT_FRAMES]));
  
@@ -410,6 +426,10 @@
 +      if (channel_sum != expected_sum) begin
 +        report_error($sformatf("%s %s: the five uncorrectable counts add up to %0d, expected %0d", label, link_text(link),
 +                               channel_sum, expected_sum));
++        channel_mismatches++;
++      end
++      if (channel_sum > channel_uncorrectable_seen) begin
++        channel_uncorrectable_seen = channel_sum;
 +      end
 +
 +      // Retransmissions by channel add up to REPLAYS_RECEIVED of the same snapshot
@@ -417,7 +437,11 @@
 +      for (int vc = 0; vc < 4; vc++) begin
 +        channel_sum += counter_value[link][CNT_RETRANSMISSIONS_VC0 + vc];
 +      end
++      if (channel_sum > channel_retransmissions_seen) begin
++        channel_retransmissions_seen = channel_sum;
++      end
 +      if (channel_sum != longint'(counter_value[link][CNT_REPLAYS_RECEIVED])) begin
++        channel_mismatches++;
 +        report_error($sformatf("%s %s: the retransmission counts add up to %0d, REPLAYS_RECEIVED reads %0d", label,
 +                               link_text(link), channel_sum, counter_value[link][CNT_REPLAYS_RECEIVED]));
 +      end
@@ -431,7 +455,7 @@
        // Records that the queue dropped are counted once
        if (drops_allowed) begin
          record_sum = longint'(counter_value[link][CNT_LINES_CHECKED]) + counter_value[link][CNT_FRAMES]
-@@ -3055,7 +3311,7 @@
+@@ -3089,7 +3366,7 @@
      longint paused;
      saved_ready = evt_ready_percent;
      for (int link = 0; link < link_count; link++) begin
@@ -440,7 +464,7 @@
      end
      while (dl_pause_left[0] == 0 || dl_pause_left[1] == 0) begin
        @(posedge core_clk);
-@@ -3072,7 +3328,7 @@
+@@ -3106,7 +3383,7 @@
      // CLEAR alone restarts the counters without a copy
      if (clear == 2) begin
        for (int link = 0; link < link_count; link++) begin
@@ -449,7 +473,7 @@
            tally[link][i] = 0;
          end
        end
-@@ -3089,7 +3345,7 @@
+@@ -3123,7 +3400,7 @@
      end
      apb_claim();
      snapshot(clear != 0);
@@ -458,7 +482,7 @@
      apb_free();
      if (check) begin
        check_counters(label);
-@@ -3100,7 +3356,7 @@
+@@ -3134,7 +3411,7 @@
      if (clear != 0) begin
        apb_claim();
        snapshot(1'b0);
@@ -467,7 +491,7 @@
        apb_free();
        if (check) begin
          check_counters({label, ", after the clear"});
-@@ -3162,14 +3418,16 @@
+@@ -3196,14 +3473,16 @@
    endfunction
  
    // Make every copy of a data packet unusable until the tracker gives it up
@@ -486,7 +510,7 @@
        add_rule(link, MATCH_COPIES, seq, -1, ACTION_ERRORS, 12);
      end else begin
        add_rule(link, MATCH_COPIES, seq, -1, ACTION_DROP);
-@@ -3995,11 +4253,14 @@
+@@ -4191,11 +4470,14 @@
      apb_read(ADDRESS_REF_BEATS, value, 1'b1);
      for (int link = 0; link < link_count; link++) begin
        check_link_registers(link, "reset value of");
@@ -502,7 +526,7 @@
      end
      apb_write(ADDRESS_CTRL, 32'h1, 1'b1);
      apb_write(ADDRESS_CTRL, 32'h2, 1'b1);
-@@ -4153,7 +4414,12 @@
+@@ -4349,7 +4631,12 @@
          apb_write(link_address(link, offset), 32'hFFFF_FFFF);
          apb_expect(link_address(link, offset), 32'd0, "unlisted link address");
        end
@@ -516,7 +540,7 @@
          apb_write(link_address(link, offset), 32'hFFFF_FFFF);
          apb_expect(link_address(link, offset), 32'd0, "reserved or unlisted link address");
        end
-@@ -4283,7 +4549,7 @@
+@@ -4481,7 +4768,7 @@
      logic [31:0] uplink_value;
      bit error;
      int waits;
@@ -525,7 +549,7 @@
      abort_on_reset = 1'b1;
  
      // Both resets together at their minimum length, from the start state of the simulation
-@@ -4450,6 +4716,354 @@
+@@ -4648,6 +4935,354 @@
      finish_run();
    endtask
  
@@ -880,7 +904,7 @@
    // Select a run
    initial begin : main
      int seed;
-@@ -4472,6 +5086,7 @@
+@@ -4670,10 +5305,15 @@
        "refload": run_refload();
        "registers": run_registers();
        "resets": run_resets();
@@ -888,6 +912,14 @@
        default: report_error($sformatf("unknown run %s", test_name));
      endcase
      note($sformatf("run %s ends after %0d cycles with %0d errors", test_name, cycle, errors));
+     $display("FIGURE cycles %0d", cycle);
++    $display("FIGURE channel_counts_compared %0d", channel_compared);
++    $display("FIGURE channel_count_mismatches %0d", channel_mismatches);
++    $display("FIGURE channel_uncorrectable_counted %0d", channel_uncorrectable_seen);
++    $display("FIGURE channel_retransmissions_counted %0d", channel_retransmissions_seen);
+     if (errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
 --- a/design.json
 +++ b/design.json
 @@ -97,7 +97,8 @@

@@ -19,3 +19,20 @@ scheme = "qualified"
 from = ["u_regs.channel_words"]
 to = ["u_regs.u_apb.apb_prdata"]
 reason = "the per-channel snapshot registers change only during a snapshot, and the APB bus is held by the CTRL write until its acknowledge has returned, so a read never meets a change"
+
+# Targets of the late change, from the FIGURE lines of the patched bench
+[[goal]]
+figure = "bench_max_channel_count_mismatches"
+max = 0
+
+[[goal]]
+figure = "bench_min_channel_counts_compared"
+min = 18
+
+[[goal]]
+figure = "bench_max_channel_uncorrectable_counted"
+min = 1
+
+[[goal]]
+figure = "bench_max_channel_retransmissions_counted"
+min = 1
