@@ -93,11 +93,6 @@ $(FINISH)/$(DESIGN)_%.sdc: $(FINISH)/$(DESIGN)_ss.spef flow/sdc.tcl $(CONSTRAINT
 $(FINISH)/layout.png $(FINISH)/congestion.png &: $(BUILD)/route/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 flow/picture.tcl | tee $(FINISH)/picture.log
 
-# Small picture of the placed layout for the README, committed
-picture: $(PLACED) flow/layout_image.py
-	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/place/placed.def -rd image_file=doc/images/placed.png \
-	  -rd width=520 -rd grid=0 -rd lef_files="$(LAYOUT_LEFS)"
-
 # Test command of the project
 ci:
 	scripts/ci.sh
@@ -263,6 +258,10 @@ $(ECO_BUILD)/finish/views.done: $(ECO_FINAL)
 	rm -rf $(ECO_BUILD)/finish
 	$(MAKE) -C $(ECO_TREE) -f $(CURDIR)/Makefile -o build/$(DESIGN)/route/final.odb views
 	touch $@
+
+# Small picture of the ECO's routed layout for the README, committed
+picture: $(ECO_BUILD)/finish/views.done
+	cp $(ECO_BUILD)/finish/layout_small.png doc/images/layout.png
 
 # Frozen table of the ECO's sign-off configuration, committed
 eco-frozen: $(ECO_FINAL)

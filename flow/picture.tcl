@@ -23,6 +23,7 @@ gui::show "
   gui::set_display_controls {Misc/Scale bar} visible true
   gui::fit
   save_image -width $picture_width $out_dir/layout.png
+  save_image -width 520 $out_dir/layout_small.png
 
   gui::set_display_controls {Nets/*} visible false
   gui::set_display_controls {Heat Maps/Routing Congestion} visible true
