@@ -11,7 +11,7 @@ RTL := $(addprefix $(ROOT)/rtl/, \
 MODELS := $(ROOT)/tb/models/fakeram_256x64.v
 
 TESTS := basic quiet reset loss burst alias give_up lock_loss \
-  uncorrectable_idle expiry backlog duplicates
+  uncorrectable_idle expiry backlog slot_reuse duplicates
 
 .PHONY: all clean
 

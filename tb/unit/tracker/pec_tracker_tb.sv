@@ -883,6 +883,7 @@ module pec_tracker_tb;
   initial begin
     int seed;
     int dark_number;
+    int held_number;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "basic";
     end
@@ -1107,6 +1108,32 @@ module pec_tracker_tb;
         end
         if (rel_run_longest < 15 * 56) begin
           fail($sformatf("longest run of release words %0d, expected 840", rel_run_longest));
+        end
+      end
+
+      // The replay of E arrives behind 14 held packets and takes slot 14,
+      // and the next codewords follow it while it is released. Slot 14 must
+      // stay taken until its last entry is read, or the packet after E is
+      // written over by the codeword after it.
+      "slot_reuse": begin
+        start_link(64, 4096, 4);
+        held_number = int'(gen_next);
+        drop_all_copies[held_number] = 1;
+        send_packets(15, 20000);
+        gen_source = 1'b0;
+        wait_cycles(300);
+        pause = 1'b1;
+        drop_all_copies.delete(held_number);
+        inject_start = 0;
+        inject_queue.push_back(good_codeword(held_number, REPLAY, held_number));
+        while (injected < inject_queue.size()) begin
+          @(posedge clk);
+        end
+        pause = 1'b0;
+        send_packets(20, 40000);
+        drain(40000);
+        if (lost != 0) begin
+          fail("loss with the replay of E in slot 14");
         end
       end
 
