@@ -16,7 +16,7 @@ SHELL := /bin/bash
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: eco-tree eco-synth eco eco-views eco-frozen feed-points ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit signoff FORCE
+.PHONY: eco-tree eco-synth eco eco-views eco-frozen feed-points ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit mutant-proofs signoff FORCE
 
 # Stage inputs, stamped by content
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON)
@@ -137,6 +137,10 @@ unit:
 	$(MAKE) -C tb/unit/tracker BUILD=$(UNIT_SCRATCH)/tracker
 	SCRATCH=$(UNIT_SCRATCH) tb/unit/reassembler/run.sh 2
 	SCRATCH=$(UNIT_SCRATCH) tb/unit/regs/run.sh
+
+# Equivalence proofs of the surviving mutants, and the test that kills mutant 11
+mutant-proofs:
+	scripts/mutant_proofs.sh build/mutant_proofs
 
 # Sign-off: the command on the whole design, then the project's own scripts
 FINAL := $(BUILD)/route/final.odb

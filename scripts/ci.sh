@@ -35,6 +35,7 @@ step model python3 -m unittest discover -s model/tests
 step function signoff_step build/ci/function.log signoff/pickering_pec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step eco-tree make eco-tree
 step eco-function signoff_step build/ci/eco_function.log signoff/pickering_pec_eco.toml --only design,bench --out build/signoff/ci-eco-function
+step mutant-proofs make mutant-proofs
 step flow make ci-flow
 step faults make faults
 
