@@ -23,23 +23,21 @@ read against the RTL, and a better test was written where one can show it.
    * - 106 (first draw: 107)
      - ``give_up`` inverted as the condition that loads
        ``u_table.lost_seq``
-     - Still a survivor. The register then follows E in every cycle but the
-       give-up cycle, and E does not move in the cycle before a give-up, so
-       the value is the same whenever ``lost_valid`` reads it. No input
-       sequence shows the change.
+     - Proved equivalent where ``lost_valid`` reads it, under an assumption
+       that ``pec_trk_release`` is also proved to meet. Numbered 105 in a
+       later draw. See the record Proofs of the surviving mutants.
    * - 11
      - ``release_done`` inverted in the free-list update of the reorder
        buffer
-     - Still a survivor. It frees the slot being released before its last
-       read. The release reads and the writes of a new codeword move one
-       entry every two cycles, and the read starts first, so a slot that is
-       taken again early is never overwritten before it is read. The same
-       change planted by hand survived the tracker's unit bench too.
+     - Not equivalent. The mutation is in the term of slot 14 only, which
+       no bench run used. Killed by the tracker unit test ``slot_reuse``,
+       which the top testbench does not run, so the sign-off check still
+       lists it. See the record Proofs of the surviving mutants.
    * - 93
      - ``ce`` of reference bank 2 stuck at 1
-     - Still a survivor. The bank then reads in every cycle; a lane uses
-       read data only in the cycle after its own read, so only power
-       changes.
+     - Proved equivalent in the cycles in which a lane reads its data, with
+       the loader writing only in its own slots. See the record Proofs of
+       the surviving mutants.
    * - LAST_CW clear (first draw)
      - CLEAR not applied to the last number given up
      - Caught by a bench check of ``LAST_CW[23:16]`` after a clear, added
@@ -54,4 +52,5 @@ Figures of the second draw, from the run's notes:
    note: survivor 93 (control): rtl/pec_asm_reference.sv:50: ... ce stuck at 1
    note: survivor 106 (control): rtl/pec_trk_table.sv:150: ... give_up inverted
 
-The reasoning for the three survivors was not checked by a proof.
+The three survivors were checked later by proofs and a unit test, which
+found mutant 11 not equivalent (record Proofs of the surviving mutants).
