@@ -46,77 +46,115 @@ Mutants 93 and 105 are equivalent
 ---------------------------------
 
 Each proof is an SBY miter of the original unit and the patched copy with
-the same inputs, proved unbounded by ``abc pdr``. A proof fixes what the
+the same inputs, proved unbounded by ``abc pdr``. A miter fixes what the
 surroundings guarantee as assumptions, and compares two outputs only in the
 cycles in which their consumer reads them, because both mutants change
-those outputs in the other cycles.
+those outputs in the other cycles. Each assumption and each read condition
+is then proved on the real unit that provides it, so that the six proofs
+together cover the mutated unit in its surroundings.
 
 Mutant 93 reads bank 2 in every cycle. The macro is modelled without
 contents. Its stored word is free in every cycle, and the two copies' words
 are tied together when both read the same row. The miter asserts that both
 copies write alike, so the tie stands for any memory contents that are equal
-in both. The proof also proves the unit's own assertion that the loader
-writes only in its own slots. Mutant 105 loads ``lost_seq`` in every cycle
-without a give-up. Its miter assumes that the release unit is busy in the
-cycle after a start or a give-up, and a third proof (``release_busy``) shows
-that ``pec_trk_release`` does so.
+in both. The miter assumes that the loader writes only in its own slots,
+which ``loader_slots`` proves of ``pec_asm_loader`` with the reference's
+round counter, with a latch model of the ``ICGx1_ASAP7_75t_R`` clock gate.
+``compare_reads`` gives two copies of each compare lane the same data in the
+cycle after a read and any data otherwise, and proves that their outputs do
+not differ.
+
+Mutant 105 loads ``lost_seq`` in every cycle without a give-up. Its miter
+assumes that the release unit is busy in the cycle after a start or a
+give-up, which ``release_busy`` proves of ``pec_trk_release``.
+``counters_lost`` gives two copies of ``pec_reg_counters`` the same number
+with each loss and any number otherwise, and proves that the field of the
+number given up does not differ. A cone check in the same run shows that
+``stat_lost_seq`` reaches no other output bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 12 18
+   :widths: 14 30 30 10 16
 
-   * - Mutant
-     - Assumption
+   * - Proof
+     - Start and assumption
      - Outputs compared
      - Engine
      - Result, time
-   * - 93
-     - Both copies start in one state. The loader writes only in slots 2 and
-       3 of each bank's round (``LINKS`` = 2).
+   * - ``mutant_93``
+     - Both copies in one state. The loader writes only in slots 2 and 3 of
+       each bank's round (``LINKS`` = 2).
      - ``slot`` always, and a lane's ``read_data`` in the cycle after its
        ``read_valid``
      - abc pdr
-     - proved, 12.8 s
-   * - 105
-     - Reset in the first cycle, any state of either copy. ``release_idle``
-       is low in the cycle after ``release_start`` or ``give_up``.
+     - proved, 14.8 s
+   * - ``loader_slots``
+     - Reset at the first edge
+     - the loader's slot rule, and the reference's own assertion
+     - abc pdr
+     - proved, 0.04 s
+   * - ``compare_reads``
+     - Reset at the first edge, both copies in one state
+     - ``read_valid``, ``read_row`` and ``byte_errors`` of both lanes
+     - abc pdr
+     - proved, 16.5 s
+   * - ``mutant_105``
+     - Reset at the first edge, any state of either copy.
+       ``release_idle`` is low in the cycle after ``release_start`` or
+       ``give_up``.
      - every output always, but ``release_slot`` with ``release_start`` and
        ``lost_seq`` with ``lost_valid``
      - abc pdr
-     - proved, 19.1 s
-   * - 105, its assumption
+     - proved, 19.3 s
+   * - ``release_busy``
      - none
-     - ``idle`` of ``pec_trk_release`` after ``start`` or ``give_up``
+     - ``idle`` after ``start`` or ``give_up``
      - abc pdr
      - proved, 0.02 s
-   * - 11
+   * - ``counters_lost``
+     - Reset for the first three edges, any state of either copy
+     - the number given up in ``LAST_CW`` of both links
+     - abc pdr
+     - proved, 0.30 s
+   * - mutant 11
      - not equivalent
      - tracker unit test ``slot_reuse``
      - Verilator
-     - killed, 40 s
+     - killed, 45 s
 
-Each miter was checked once against a broken copy of itself. Compared in
-every cycle, the mutant 93 and 105 outputs differ at step 1, and without its
-assumption the mutant 105 miter fails at step 4. No proof uses a sum of 64
-bits.
+Each proof was checked once against a broken copy of itself. Compared in
+every cycle, the outputs of the mutant 93 and 105 miters differ at step 1.
+Without its assumption the mutant 105 miter fails at step 4, and without
+their ties ``compare_reads`` and ``counters_lost`` fail at step 9.
+``loader_slots`` fails at step 9 when slot 2 or slot 3 alone is forbidden, so
+both are reached. No proof covers a sum of 64 bits.
 
-``make mutant-proofs`` runs the three proofs and the mutant 11 test, and
+``make mutant-proofs`` runs the six proofs and the mutant 11 test, and
 fails unless every proof ends in its engine's PASS. It runs in CI and took
-75 s:
+105 s:
 
 .. code-block:: text
 
-   == mutant_93: passed in 14 s
-   == mutant_105: passed in 21 s
-   == release_busy: passed in 0 s
+   == mutant_93: passed in 16 s
+   == loader_slots: passed in 1 s
+   == compare_reads: passed in 18 s
+   == mutant_105: passed in 20 s
+   == release_busy: passed in 1 s
+   == counters_lost: passed in 2 s
      original: slot_reuse: BENCH PASS
      mutant:   slot_reuse: BENCH FAIL
-   == mutant_11: passed in 40 s
-   4 passed, 0 failed
+   == mutant_11: passed in 45 s
+   7 passed, 0 failed
 
 The fault ``tests/faults/mutant_not_equivalent.patch`` turns the mutant 93
-patch into one that drops every write to bank 2, and ``make faults`` then
-sees the script fail on it.
+patch into one that drops every write to bank 2. ``make faults`` caught it
+with the other eleven:
+
+.. code-block:: text
+
+   == mutant_not_equivalent.patch: expecting 'FAILED: mutant_93: sby exit' from make mutant-proofs
+   caught: mutant_not_equivalent.patch
+   12 faults caught, 0 missed
 
 What is not covered
 -------------------
@@ -124,12 +162,9 @@ What is not covered
 - The sign-off mutant check runs only the top testbench, so it still lists
   mutant 11 as a survivor. The test that kills it is in the tracker unit
   bench.
-- The loader's slot rule for mutant 93 is assumed, not proved, because
-  ``pec_asm_loader`` runs on a gated clock. The top testbench checks it with
-  the unit's own assertion.
-- The consumers' read conditions were read from the RTL, not proved:
-  ``pec_asm_compare`` takes ``read_data`` only through ``capture_mask``,
-  and ``pec_reg_counters`` keeps the number given up only with the loss
-  pulse. The first also needs the lane clock to run from a read to its
-  capture.
+- ``compare_reads`` runs the lane on the reference's clock. In the block the
+  lane runs on its own gated clock, and its capture uses the data of the
+  cycle after its read only while that clock runs from the read to the
+  capture. The original design needs this as much as the mutant, and no
+  proof here covers it.
 - The proofs are for ``LINKS`` = 2.

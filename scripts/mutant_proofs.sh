@@ -67,7 +67,7 @@ prove() {
   fi
   (cd "$dir" && timeout "$limit" sby -f "$name.sby" > sby.log 2>&1)
   local status=$?
-  grep -E 'summary: (engine|  failed|Elapsed clock)|Property proved|DONE' "$dir/sby.log" | sed 's/^/  /'
+  grep -E 'summary: (engine|  failed|Elapsed clock)|Property proved|ERROR:|DONE' "$dir/sby.log" | sed 's/^/  /'
   if [ $status -eq 124 ]; then
     fail "$name" "no result within $limit s"
   elif [ $status -ne 0 ]; then
@@ -79,14 +79,22 @@ prove() {
   fi
 }
 
-# Mutant 93: ce of reference bank 2 stuck at 1
+# Mutant 93: ce of reference bank 2 stuck at 1, then the loader's slots
+# that its miter assumes and the lanes' reads that it compares
 prove mutant_93 rtl/pec_asm_reference.sv rtl/pec_sram_256x128.sv \
   "$mutants/fakeram_256x128_formal.sv" "$mutants/mutant_93.sv"
+prove loader_slots rtl/pec_asm_reference.sv rtl/pec_asm_loader.sv rtl/pec_sram_256x128.sv \
+  rtl/pec_clock_gate.sv "$mutants/fakeram_256x128_formal.sv" "$mutants/clock_gate_formal.sv" \
+  "$mutants/loader_slots.sv"
+prove compare_reads rtl/pec_asm_compare.sv "$mutants/compare_reads.sv"
 
-# Mutant 105: give_up inverted as the load condition of lost_seq, and the
-# release unit's behaviour that its miter assumes
+# Mutant 105: give_up inverted as the load condition of lost_seq, then the
+# release unit's behaviour that its miter assumes and the counter block's
+# use of lost_seq
 prove mutant_105 rtl/pec_trk_table.sv "$mutants/mutant_105.sv"
 prove release_busy rtl/pec_trk_release.sv "$mutants/release_busy.sv"
+prove counters_lost rtl/pec_reg_counters.sv rtl/pec_clock_gate.sv \
+  "$mutants/clock_gate_formal.sv" "$mutants/counters_lost.sv"
 
 # Mutant 11 is not equivalent: the tracker's slot_reuse test must pass on
 # the original and fail on the mutant
