@@ -67,7 +67,7 @@ module mutant_105_miter (
   end
 
   // Keep the release unit busy in the cycle after a start or a give-up, as
-  // pec_trk_release does (busy is set by either)
+  // release_busy proves of pec_trk_release
   always_comb begin
     if (started && advanced) begin
       assume (!release_idle);
@@ -76,7 +76,8 @@ module mutant_105_miter (
 
   // Compare every output in every cycle after the first. The release unit
   // takes release_slot only with release_start, and the counter block takes
-  // lost_seq only with lost_valid, so those two are compared only then.
+  // lost_seq only with lost_valid (counters_lost), so those two are compared
+  // only then.
   always_comb begin
     if (started) begin
       assert (free_slot[0] == free_slot[1]);

@@ -44,7 +44,7 @@ module mutant_93_miter (
   end
 
   // Let the loader write only in its own slots, 2 and 3 of each bank's
-  // round, as pec_asm_loader does and the unit's own assertion checks
+  // round, as loader_slots proves of pec_asm_loader
   always_comb begin
     if (write_valid) begin
       assume (2'(slot[0] - write_bank) >= 2'd2);
@@ -78,8 +78,8 @@ module mutant_93_miter (
   end
 
   // Compare the round counter in every cycle, and each lane's data in the
-  // cycle after its read. pec_asm_compare loads read_data only then, through
-  // capture_mask; in other cycles the original gives an unread bank's output.
+  // cycle after its read. The lane uses read_data only then (compare_reads),
+  // and in other cycles the original gives an unread bank's output.
   always_comb begin
     if (started) begin
       assert (slot[0] == slot[1]);
