@@ -72,10 +72,12 @@ background function signoff_step build/ci/function.verdict.log signoff/pickering
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 background eco-function signoff_step build/ci/eco_function.verdict.log signoff/pickering_pec_eco.toml \
   --only design,bench --out build/signoff/ci-eco-function
+background mutant-proofs make mutant-proofs
 step flow make ci-flow
 wait
 collect function
 collect eco-function
+collect mutant-proofs
 step faults make faults
 
 echo "ci: failed steps: ${failures[*]:-none}"
