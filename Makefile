@@ -146,11 +146,14 @@ OWN_CHECKS := signoff-scan-shift signoff-reset-x signoff-slvt signoff-utilizatio
 
 .PHONY: own-signoff signoff-faults signoff-count-placement $(OWN_CHECKS)
 
+# SIGNOFF_FLAGS passes options to both runs, such as --record
+SIGNOFF_FLAGS ?=
+
 signoff: views eco-views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-signoff || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-signoff signoff-count-placement FINAL=$(ECO_FINAL) SCAN_CHAINS=$(ECO_BUILD)/finish/scan_chains.tsv \
 	  CHECKS=$(ECO_DIR)/checks SIGNOFF_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics || status=1; \
 	exit $$status
