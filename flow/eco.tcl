@@ -166,13 +166,6 @@ foreach inst $gate_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Keep a free site on each side of every new cell
-# A new cell that abutted a frozen one took the last access point of a frozen
-# pin, and the detailed router then stopped on that pin (DRT-1231).
-foreach inst $new_insts {
-  dpl::set_padding_inst $inst 1 1
-}
-
 # Legalize the new cells with every frozen cell held in place
 proc hold_frozen {status} {
   global block frozen_insts
@@ -306,9 +299,6 @@ dict for {key buffer} $enable_buffers {
   $buffer setPlacementStatus PLACED
   lappend clock_insts $buffer
 }
-foreach inst $clock_insts {
-  dpl::set_padding_inst $inst 1 1
-}
 puts "eco: $clock_cells clock buffers and gate copies, [dict size $enable_buffers] enable buffers for the new registers"
 
 # Stitch the new registers into the core chains
@@ -428,22 +418,30 @@ hold_frozen LOCKED
 detailed_placement
 hold_frozen PLACED
 check_placement
-# Remove the old wires of the changed nets only
-# Every other net keeps its frozen wires. The global router still routes
-# every net, so that repair sees the new cells' nets beside the others.
-set frozen_rerouted [destroy_wires [dict keys $touched] "pins changed by the patch"]
+# Route every signal net anew
+# With the frozen wires kept, and only the changed nets routed again, the
+# detailed router stopped on frozen pins without an access point (DRT-1231),
+# one pin a round, and after two such rounds it stalled at 10,504 shorts and
+# spacing violations between the new routes and the kept wires. Every signal
+# wire is therefore removed, and the nets are routed as the frozen flow
+# routed them.
+set patch_nets [dict size $touched]
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend signal_nets [$net getName]
+  }
+}
+destroy_wires $signal_nets "every signal net"
 write_db $out_dir/route/eco_placed.odb
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/route/congestion_eco.rpt
 
-# Repair with buffers only, on estimates from placement
+# Repair with buffers only, against the global routes
 # Repair may use only buffers and hold cells, and may not remove, clone or
 # swap, so that no frozen cell changes. A frozen buffer that repair resizes
-# is given its own master back. The global router routes only the nets
-# without wires, and repair on its estimates stopped on a frozen net that
-# kept its wires, whose tree from global routes reached one of its four pins
-# (RSZ-0074), so repair takes Steiner trees instead.
-estimate_parasitics -placement
+# is given its own master back.
+estimate_parasitics -global_routing
 report_slack "before repair"
 set masters {}
 foreach inst [$block getInsts] {
@@ -451,13 +449,13 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
   }
 }
-set net_pins [routed_net_pins]
 set_dont_use [get_lib_cells *]
 unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
 
-# Repair only outright hold misses here; the fix stage repairs to the margin on extracted wires
+# Repair only outright hold misses before routing
+# The fix stage repairs hold to its margin on the extracted wires.
 repair_timing -hold -hold_margin 0 {*}$buffers_only
 set restored 0
 dict for {name master} $masters {
@@ -469,27 +467,21 @@ dict for {name master} $masters {
   }
 }
 puts "eco: $restored frozen cells given their own master back after repair"
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_insts [$inst getName]]} {
-    dpl::set_padding_inst $inst 1 1
-  }
-}
 hold_frozen LOCKED
 detailed_placement
 hold_frozen PLACED
 check_placement
-incr frozen_rerouted [destroy_wires [changed_nets $net_pins] "buffered by repair"]
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/route/congestion_repaired.rpt
-estimate_parasitics -placement
-report_slack "repaired"
+estimate_parasitics -global_routing
+report_slack "at global route"
 
 # Fill and route in detail
 fill_rows
 lassign [route_in_detail $out_dir/route/drc_eco.rpt] violations access_nets
 set antennas [check_antennas -report_file $out_dir/route/antenna_eco.rpt]
 puts "eco: $violations routing violations, $antennas antenna violations"
-puts "eco: $frozen_rerouted routed nets lost their wires to the patch and repair, [llength $access_nets] more to pin access"
+puts "eco: $patch_nets nets changed by the patch, [llength $access_nets] routed anew for pin access"
 write_db $out_dir/route/eco_routed.odb
 
 # Record what the ECO changed
@@ -507,4 +499,4 @@ puts "eco: [llength $removed] frozen cells removed, $added cells added, fill inc
 # Report the slack on extracted wires
 extract_and_report $out_dir/route/eco_routed.spef $out_dir/route/slack_routed.txt [list \
   "routing_violations $violations" "antenna_violations $antennas" \
-  "rerouted_nets $frozen_rerouted" "access_rerouted_nets [llength $access_nets]"]
+  "patch_nets $patch_nets" "access_rerouted_nets [llength $access_nets]"]

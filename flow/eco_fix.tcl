@@ -57,6 +57,8 @@ puts "eco: repair added $added buffers; $restored cells given their own master b
 report_slack "repaired, changed nets estimated"
 
 # Legalize the new buffers with every other cell held
+# Each new buffer keeps a free site on each side, so that its pins leave room
+# for the access of the pins beside it, whose wires stay.
 foreach inst [$block getInsts] {
   if {![dict exists $masters [$inst getName]]} {
     dpl::set_padding_inst $inst 1 1
