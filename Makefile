@@ -245,7 +245,7 @@ $(ECO_ROUTED): $(ECO_DIR)/patch.tcl $(FINAL) $(ECO_DIR)/eco_route.sha
 
 # Post-route fix on the extracted ECO database
 $(ECO_FINAL): $(ECO_ROUTED) $(ECO_DIR)/eco_fix.sha
-	ECO_OUT=$(ECO_BUILD) $(OPENROAD) flow/eco_fix.tcl | tee $(ECO_DIR)/eco_fix.log
+	FROZEN_DB=$(FINAL) ECO_OUT=$(ECO_BUILD) $(OPENROAD) flow/eco_fix.tcl | tee $(ECO_DIR)/eco_fix.log
 
 # Reference netlist of the ECO: the frozen netlist with the patch applied
 eco-logical: $(ECO_LOGICAL)

@@ -435,8 +435,7 @@ builds the frozen release. The ECO is built as follows.
    cell moves, and from then on none is resized or removed.
 #. Each link's new registers are placed in a band along the inner edge of its
    reorder macros. The copied gates are spread by the global placer with every
-   other cell held. Every new cell keeps a free site on each side, so that it
-   takes no access point from a frozen pin.
+   other cell held.
 #. The new registers are grouped by the clock tree step's own rule
    (``flow/clock_groups.tcl``: at most 16 registers within a 30 um span).
    Each group is clocked by a copy of the nearest leaf buffer, on that leaf's
@@ -447,15 +446,14 @@ builds the frozen release. The ECO is built as follows.
    ends equally long, each chain taking a run of them in order of x, one
    link's band after the other, ahead of the buffers that drive only its scan
    output.
-#. Only the nets whose pins the patch changes lose their wires. Every other
-   net keeps its frozen wires. Repair on placement estimates may add only
-   buffers and hold cells, and repairs hold only where it is missed; a net
-   that repair splits is routed anew too. Where the detailed router finds a
-   pin without an access point (DRT-1231), that pin's net is routed anew, for
-   at most four rounds.
+#. Every signal net is routed anew, as the frozen flow routed it. Repair
+   against the global routes may add only buffers and hold cells, and
+   repairs hold only where it is missed. No frozen cell is resized, swapped
+   or removed by repair.
 #. ``flow/eco_fix.tcl`` repairs slew, setup and hold on the extracted ECO
-   database with buffers only, to a hold margin of 10 ps, and routes the nets
-   that it changes.
+   database with buffers only, to the flow's slew and setup margins and a
+   hold margin of 10 ps, and routes the nets that it changes while every
+   other net keeps its wires.
 
 The ECO's hand-off views are written by the frozen design's own targets.
 ``flow/eco_netlist.tcl`` applies the same patch to the frozen synthesized

@@ -7,10 +7,13 @@ source flow/eco_route.tcl
 set out_dir $::env(ECO_OUT)/route
 
 # Read the routed ECO with its extracted wires at the slow and fast corners
-# Repair takes the trees of changed nets from placement. The global router
-# has no routes for nets that have wires, and repair on its estimates
-# stopped on u_regs.u_counters.snapshot_enable, whose tree from global routes
-# reached one of its five pins (RSZ-0074).
+# Repair takes the trees of the nets that it changes from placement, and
+# their estimates too. The global router has no routes for nets that have
+# wires: repair on its estimates stopped on u_regs.u_counters.snapshot_enable,
+# whose tree from global routes reached one of its five pins (RSZ-0074), and
+# with the detailed routes as the source it crashed in the same tree builder.
+# The placement source with the SPEF read first passes, where estimating the
+# placement parasitics over the SPEF stopped with EST-0104.
 set ::clock_tree_built 1
 load_checkpoint $out_dir/eco_routed.odb $repair_corners
 set_propagated_clock [all_clocks]
@@ -20,22 +23,36 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-estimate_parasitics -placement
 foreach corner $repair_corners {
   read_spef -corner $corner $out_dir/eco_routed.spef
 }
+est::set_parasitics_src placement
 report_slack "routed"
 report_check_types -max_slew -violators
 
+# List the frozen layout's cells, which keep their masters
+set frozen_names {}
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(FROZEN_DB)
+foreach inst [[[$frozen_db getChip] getBlock] getInsts] {
+  dict set frozen_names [$inst getName] 1
+}
+odb::dbDatabase_destroy $frozen_db
+
 # Repair slew, setup and hold on the extracted wires with buffers only
-# The margins are the flow's, so that sign-off's own extraction, which reads
-# a few picoseconds apart, still passes.
+# The slew and setup margins are the flow's, so that sign-off's own
+# extraction, which reads a few picoseconds apart, still passes. Buffers
+# that the ECO added may be resized; frozen cells get their masters back.
 remove_fillers
 set cells {}
+set existing {}
 set masters {}
 foreach inst [$block getInsts] {
   lappend cells [$inst getName]
-  dict set masters [$inst getName] [$inst getMaster]
+  dict set existing [$inst getName] 1
+  if {[dict exists $frozen_names [$inst getName]]} {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
 }
 set net_pins [routed_net_pins]
 set_dont_use [get_lib_cells *]
@@ -53,14 +70,14 @@ dict for {name master} $masters {
   }
 }
 set added [expr {[llength [$block getInsts]] - [llength $cells]}]
-puts "eco: repair added $added buffers; $restored cells given their own master back"
+puts "eco: repair added $added buffers; $restored frozen cells given their own master back"
 report_slack "repaired, changed nets estimated"
 
 # Legalize the new buffers with every other cell held
 # Each new buffer keeps a free site on each side, so that its pins leave room
 # for the access of the pins beside it, whose wires stay.
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
+  if {![dict exists $existing [$inst getName]]} {
     dpl::set_padding_inst $inst 1 1
   }
 }
