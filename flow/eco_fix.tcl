@@ -45,11 +45,11 @@ odb::dbDatabase_destroy $frozen_db
 # that the ECO added may be resized; frozen cells get their masters back.
 remove_fillers
 set cells {}
-set existing {}
 set masters {}
+set before {}
 foreach inst [$block getInsts] {
   lappend cells [$inst getName]
-  dict set existing [$inst getName] 1
+  dict set before [$inst getName] [$inst getMaster]
   if {[dict exists $frozen_names [$inst getName]]} {
     dict set masters [$inst getName] [$inst getMaster]
   }
@@ -73,18 +73,18 @@ set added [expr {[llength [$block getInsts]] - [llength $cells]}]
 puts "eco: repair added $added buffers; $restored frozen cells given their own master back"
 report_slack "repaired, changed nets estimated"
 
-# Legalize the new buffers with every other cell held
-# Each new buffer keeps a free site on each side, so that its pins leave room
-# for the access of the pins beside it, whose wires stay.
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    dpl::set_padding_inst $inst 1 1
+# Legalize the new and resized buffers with every other cell held
+set held {}
+dict for {name master} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getMaster] eq $master} {
+    lappend held $name
   }
 }
-hold_cells $cells LOCKED
+hold_cells $held LOCKED
 detailed_placement
-hold_cells $cells PLACED
-check_placement
+hold_cells $held PLACED
+check_placement -verbose
 
 # Route the changed nets again
 set rerouted [destroy_wires [changed_nets $net_pins] "buffered by the fix"]
