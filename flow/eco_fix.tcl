@@ -56,9 +56,14 @@ foreach inst [$block getInsts] {
 }
 set net_pins [routed_net_pins]
 set_dont_use [get_lib_cells *]
-unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
+unset_dont_use [get_lib_cells $eco_buffers]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
+
+# Repair hold with the delay cells too
+# Free for slew repair as well, the delay cells went into long nets as
+# buffers, and a chain of them cost 21.5 ps of setup at SS.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$buffers_only
 set restored 0
 dict for {name master} $masters {
