@@ -54,7 +54,6 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
   }
 }
-set net_pins [routed_net_pins]
 set_dont_use [get_lib_cells *]
 unset_dont_use [get_lib_cells $eco_buffers]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -91,15 +90,24 @@ detailed_placement
 hold_cells $held PLACED
 check_placement -verbose
 
-# Route the changed nets again
-set rerouted [destroy_wires [changed_nets $net_pins] "buffered by the fix"]
+# Route every signal net again
+# With the other nets' wires kept, the detailed router found no access point
+# for a pin of a changed net (DRT-1231 on u_regs.channel_words[38] SE), as
+# the ECO's own routing had with the frozen wires kept.
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend signal_nets [$net getName]
+  }
+}
+set rerouted [destroy_wires $signal_nets "every signal net"]
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/congestion_fix.rpt
 fill_rows
 lassign [route_in_detail $out_dir/drc.rpt] violations access_nets
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "eco: $violations routing violations, $antennas antenna violations"
-puts "eco: the fix rerouted $rerouted nets, and [llength $access_nets] more to pin access"
+puts "eco: the fix routed $rerouted nets anew, [llength $access_nets] of them again for pin access"
 write_db $out_dir/final.odb
 
 # Report the slack on extracted wires

@@ -28,39 +28,6 @@ proc destroy_wires {names label} {
   return $count
 }
 
-# List the pins of every routed net
-proc routed_net_pins {} {
-  global block
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Find the routed nets whose pins have changed since a listing
-proc changed_nets {before} {
-  global block
-  set names {}
-  dict for {name pins} $before {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set now {}
-    foreach iterm [$net getITerms] {
-      lappend now "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    if {[lsort $now] ne $pins} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
 # Report the worst slack at each corner
 proc report_slack {label} {
   global repair_corners
