@@ -277,9 +277,9 @@ synchronizer's first stage. The scan ports are in the RTL. Placement swaps
 the flip-flops for the kit's scan flip-flops before global placement, so the
 placer sees their size, and stitches the chains by location after it. At two
 links the core chains hold 754 or 755 flip-flops and the ``apb_clk`` chain
-271. The kit's scan flip-flop has only an inverted output, so the chains
-invert, and the chain list written with the layout gives each flop's
-parity.
+271. The ECO of the late change brings the core chains to 827 or 828. The
+kit's scan flip-flop has only an inverted output, so the chains invert, and
+the chain list written with the layout gives each flop's parity.
 
 Size
 ----
