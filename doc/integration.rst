@@ -492,15 +492,60 @@ release, B+0x80 to B+0xA0 hold the nine counts of the interface's
 For integration, nothing else changes: the outline, the pins, their order
 and layers, the supply straps and the macros are the same in both releases,
 so the ECO release drops into the frozen release's place, on the same chip
-grid. The ECO adds registers to some chains (the longest held 1,023
-flip-flops in the ECO layout of runs record 07), so its chain list differs.
-Its views are checked by the same targets with
+grid. The ECO adds 73 or 74 registers to each core chain, which then holds
+827 or 828 flip-flops, so its chain list differs. Its views are checked by
+the same targets with
 ``FINAL=build/pickering_pec_eco/tree/build/pickering_pec/route/final.odb
 CHECKS=build/pickering_pec_eco/checks``, as ``make signoff`` runs them.
 
-ECO figures to be filled in: insertion delay and skew, IR drop, and the
-model differences of the ECO release. Its layout is being rebuilt, and none
-of these has been measured on it yet.
+The ECO release is not signed off. Its port skew is 63.0 ps at SS against
+the 53.3 ps that the port budgets allow, at 2 of 1,557 port registers: new
+snapshot registers at the ends of scan chains, whose ``scan_out`` paths make
+them port registers. Seven pins exceed the 0.32 ns slew limit at SS and three
+at FF (runs record 09). Its figures beside the frozen release's, from the
+rebuild in runs record 09:
+
+.. list-table:: Core clock insertion delay and skew of both releases (``make signoff-clocks``)
+   :header-rows: 1
+
+   * - Corner
+     - Frozen sinks
+     - Frozen insertion, min to max (ps)
+     - Frozen skew (ps)
+     - ECO sinks
+     - ECO insertion, min to max (ps)
+     - ECO skew (ps)
+   * - SS
+     - 12,097
+     - 291.6 to 347.5
+     - 55.9
+     - 13,267
+     - 288.1 to 409.6
+     - 121.5
+   * - TT
+     - 12,097
+     - 219.7 to 261.4
+     - 41.7
+     - 13,267
+     - 218.1 to 310.2
+     - 92.1
+   * - FF
+     - 12,097
+     - 179.1 to 214.1
+     - 35.1
+     - 13,267
+     - 178.0 to 254.2
+     - 76.2
+
+The ECO's latest sinks are the new snapshot registers. Their clock comes from
+a copy of the snapshot clock gate that hangs on a leaf net of the finished
+tree, so it arrives one gate delay later than at the frozen registers, whose
+gate copies the tree step balanced. The skew figure is the spread of all
+arrivals; the port registers, which the port budgets depend on, are the
+subject of the port skew check (63.0 ps at SS in the ECO, 26.0 ps in the
+frozen release). The ECO's IR drop is 2.27% on the worse rail, as in the
+frozen release, and its power at TT 127.4 mW (sign-off ``ir`` and ``power``
+of the rebuild in runs record 09).
 
 Hand-off views
 --------------

@@ -9,3 +9,6 @@ second_full_pass,2026-12-25,0e3a94a,2,signoff,47.5,0,7.1,0,0,74639,12482.5,05_se
 third_pass,2026-12-25,25d0092,2,signoff,78.8,0,16.5,0,0,74639,12518.8,06_clock_slew_closure.rst
 fourth_pass,2026-12-25,8b64f69,2,signoff,75.7,0,11.2,0,0,74639,12521.3,06_clock_slew_closure.rst
 eco_late_change,2026-12-25,6c00ab0,2,signoff,-6.9,-18.0,12.7,0,0,79309,13420.1,07_late_change_eco.rst
+eco_kept_wires,2026-12-25,78617ce,2,detailed route,,,,0,10504,,,09_eco_closure.rst
+eco_closure_rebuild_frozen,2026-12-26,14ac7fc,2,signoff,75.7,0,11.2,0,0,74639,12521.3,09_eco_closure.rst
+eco_closure,2026-12-26,41cb700,2,signoff,66.6,0,1.8,0,0,79633,13375.9,09_eco_closure.rst

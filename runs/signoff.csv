@@ -1,6 +1,7 @@
 name,figure,value
 pickering_pec,bench_cycles,20974
 pickering_pec,bench_decoder_latency_cycles,25
+pickering_pec,bench_evt_dropped_undercount,40
 pickering_pec,bench_link_words_per_kcycle,1000
 pickering_pec,cell_area_um2,12521.3
 pickering_pec,core_area_um2,51186.3
@@ -15,19 +16,24 @@ pickering_pec,setup_slack_ns,0.075738
 pickering_pec,synth_cells,74639
 pickering_pec,timed_endpoints,54353
 pickering_pec,wire_length_um,455234
+pickering_pec_eco,bench_channel_count_mismatches,0
+pickering_pec_eco,bench_channel_counts_compared,72
+pickering_pec_eco,bench_channel_retransmissions_counted,2
+pickering_pec_eco,bench_channel_uncorrectable_counted,0
 pickering_pec_eco,bench_cycles,23010
 pickering_pec_eco,bench_decoder_latency_cycles,25
+pickering_pec_eco,bench_evt_dropped_undercount,40
 pickering_pec_eco,bench_link_words_per_kcycle,1000
-pickering_pec_eco,cell_area_um2,13420.1
+pickering_pec_eco,cell_area_um2,13375.9
 pickering_pec_eco,core_area_um2,51186.3
 pickering_pec_eco,die_area_um2,52177
-pickering_pec_eco,excepted_endpoints,9484
+pickering_pec_eco,excepted_endpoints,9490
 pickering_pec_eco,exceptions,11
-pickering_pec_eco,hold_slack_ns,0.012703
+pickering_pec_eco,hold_slack_ns,0.001827
 pickering_pec_eco,max_delays_ns,11.0666
 pickering_pec_eco,period_ns,1.0666
-pickering_pec_eco,power_mw,127.389
-pickering_pec_eco,setup_slack_ns,-0.00685
-pickering_pec_eco,synth_cells,79309
-pickering_pec_eco,timed_endpoints,59108
-pickering_pec_eco,wire_length_um,606487
+pickering_pec_eco,power_mw,127.386
+pickering_pec_eco,setup_slack_ns,0.066631
+pickering_pec_eco,synth_cells,79633
+pickering_pec_eco,timed_endpoints,59114
+pickering_pec_eco,wire_length_um,612781
