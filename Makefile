@@ -25,7 +25,7 @@ PDN_INPUTS := flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
 CTS_INPUTS := flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
 ROUTE_INPUTS := flow/route.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
-FINISH_INPUTS := flow/finish.tcl flow/scan.tcl $(FLOW_COMMON)
+FINISH_INPUTS := flow/finish.tcl flow/lef_keepout.tcl flow/scan.tcl $(FLOW_COMMON)
 
 $(BUILD)/%/inputs.sha: FORCE
 	@scripts/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -64,7 +64,7 @@ FINISH := $(BUILD)/finish
 CORNERS := ss tt ff
 LAYOUT_VIEWS := $(addprefix $(FINISH)/$(DESIGN),.gds .def .v .lef) $(FINISH)/scan_chains.tsv \
   $(foreach c,$(CORNERS),$(FINISH)/$(DESIGN)_$(c).spef)
-VIEWS := $(LAYOUT_VIEWS) $(foreach c,$(CORNERS),$(FINISH)/$(DESIGN)_$(c).lib) \
+VIEWS := $(LAYOUT_VIEWS) $(foreach c,$(CORNERS),$(FINISH)/$(DESIGN)_$(c).lib $(FINISH)/$(DESIGN)_$(c)_early.lib) \
   $(FINISH)/$(DESIGN)_func.sdc $(FINISH)/$(DESIGN)_shift.sdc $(FINISH)/layout.png $(FINISH)/congestion.png
 
 cts: $(BUILD)/cts/cts.odb
@@ -83,8 +83,8 @@ $(LAYOUT_VIEWS) &: $(BUILD)/route/final.odb $(BUILD)/finish/inputs.sha
 	mkdir -p $(FINISH)
 	$(OPENROAD) flow/finish.tcl | tee $(FINISH)/finish.log
 
-# Each corner's timing view in a session of its own
-$(FINISH)/$(DESIGN)_%.lib: $(FINISH)/$(DESIGN)_%.spef flow/liberty.tcl $(CONSTRAINTS)
+# Each corner's late and early timing models in a session of their own
+$(FINISH)/$(DESIGN)_%.lib $(FINISH)/$(DESIGN)_%_early.lib: $(FINISH)/$(DESIGN)_%.spef flow/liberty.tcl $(CONSTRAINTS)
 	CORNER=$* $(OPENROAD) flow/liberty.tcl | tee $(FINISH)/liberty_$*.log
 
 $(FINISH)/$(DESIGN)_%.sdc: $(FINISH)/$(DESIGN)_ss.spef flow/sdc.tcl $(CONSTRAINTS)
@@ -146,16 +146,38 @@ OWN_CHECKS := signoff-scan-shift signoff-reset-x signoff-slvt signoff-utilizatio
 
 .PHONY: own-signoff signoff-faults signoff-count-placement $(OWN_CHECKS)
 
-# SIGNOFF_FLAGS passes options to both runs, such as --record
+# SIGNOFF_FLAGS passes options to both runs, such as --record or --release
+# The frozen layout's sign-off runs while the ECO is built, each with its own
+# share of the cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 
-signoff: views eco-views
+.PHONY: signoff-frozen signoff-eco
+
+signoff:
+	$(MAKE) -k -j2 signoff-frozen signoff-eco
+
+signoff-frozen: views
+	$(MAKE) signoff-layout
+
+signoff-eco: eco-views
+	$(MAKE) signoff-layout DESIGN_CONFIG=$(DESIGN)_eco FINAL=$(ECO_FINAL) SCAN_CHAINS=$(ECO_BUILD)/finish/scan_chains.tsv \
+	  CHECKS=$(ECO_DIR)/checks EXTRA_CHECKS=signoff-count-placement
+
+# Run the command on one layout, and its own scripts beside it
+# The clock script reads the parasitics that the command extracts, so it
+# follows the command. The other scripts log to a file of their own.
+DESIGN_CONFIG ?= $(DESIGN)
+EXTRA_CHECKS ?=
+.PHONY: signoff-layout
+signoff-layout:
+	mkdir -p $(CHECKS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-signoff || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-signoff signoff-count-placement FINAL=$(ECO_FINAL) SCAN_CHAINS=$(ECO_BUILD)/finish/scan_chains.tsv \
-	  CHECKS=$(ECO_DIR)/checks SIGNOFF_PARASITICS=build/signoff/$(DESIGN)_eco/parasitics || status=1; \
+	$(MAKE) -k $(filter-out signoff-clocks,$(OWN_CHECKS)) $(EXTRA_CHECKS) > $(CHECKS)/own.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(DESIGN_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k signoff-clocks SIGNOFF_PARASITICS=build/signoff/$(DESIGN_CONFIG)/parasitics || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS)/own.log; \
 	exit $$status
 
 own-signoff:
@@ -273,3 +295,9 @@ picture: $(ECO_BUILD)/finish/views.done
 # Frozen table of the ECO's sign-off configuration, committed
 eco-frozen: $(ECO_FINAL)
 	scripts/eco_frozen.sh $(ECO_BUILD)/route/removed_cells.txt signoff/$(DESIGN)_eco.frozen.toml
+
+# Clock paths of the ECO's registers against the frozen ones at SS
+.PHONY: eco-clock-paths
+eco-clock-paths:
+	scripts/eco_clock_paths.sh $(ECO_DIR)/clock_paths/eco.txt $(ECO_FINAL) $(ECO_BUILD)/route/final.spef $(FINAL)
+	scripts/eco_clock_paths.sh $(ECO_DIR)/clock_paths/frozen.txt $(FINAL) $(BUILD)/route/final.spef $(FINAL)

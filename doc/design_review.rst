@@ -145,3 +145,70 @@ protocol models run with ``make model``.
      - CSI-2 packets start on word boundaries, and a data identifier of 0xFF
        where a header is due marks the rest of the link packet as padding.
      - Bench run ``channels``; reassembler unit bench
+
+Late change
+-----------
+
+The late change (the per-channel counters and their snapshot registers) came
+after the plan's review and changes the architecture, so the ECO as built was
+read against the requirements on its own. The table gives the four faults
+found and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A counter register was clocked by a copy of a leaf buffer on the
+       leaf's input net, but its snapshot register by a copy of the snapshot
+       clock gate on the leaf's output net. The snapshot registers were a
+       leaf buffer, a gate and a wire later, so the count-to-snapshot paths
+       rested on hold buffers, core skew rose from 55.9 to 121.5 ps at SS,
+       and two snapshot registers that ended a scan chain missed the port
+       skew limit.
+     - High
+     - Each gate copy hangs on the leaf buffer's input net, placed among its
+       registers, as the counters' buffer copies are. The new registers are
+       stitched ahead of each chain's last frozen register, so the ECO
+       changes no port register.
+     - Runs record 10, clock of the new registers
+   * - L2
+     - Repair could size a frozen buffer up, and the script then gave every
+       frozen cell its old master back without checking slew again, so the
+       miss came back.
+     - Medium
+     - A frozen cell that repair resizes gets its master back and
+       dont_touch, and repair runs again to buffer around it. A frozen cell
+       with another master fails the stage. Every frozen cell cannot be
+       dont_touch from the start, because repair then cannot put a buffer
+       ahead of a frozen load (RSZ-3006).
+     - Runs record 10, repair
+   * - L3
+     - Repair was not the last step. The fix stage repaired on extracted
+       wires and then routed every signal net again, clock nets included,
+       and nothing repaired after that. Slew misses moved to other pins and
+       FF hold fell to +1.8 ps.
+     - High
+     - Repair is the last step. The fix stage routes only the changed nets
+       globally, with every other net's guides kept, and then routes every
+       signal net in detail along its guides. Routed in detail with the
+       other wires kept, the changed nets made the router rip up kept nets
+       and stop on their pins (DRT-1231), and in a third round it stalled at
+       341 violations. A second round at the limits runs on the result and
+       must add nothing.
+     - Runs record 10, repair
+   * - L4
+     - The new registers' scan enables joined the nearest frozen scan enable
+       net with no bound on fanout or span, and the gate copies' scan enables
+       went back to the frozen gate's net. Most of the fix stage's slew
+       repairs sat on these nets.
+     - Medium
+     - Each link has a scan enable buffer fed by the buffer behind the
+       ``scan_en`` port, and each clock group of new registers has one
+       buffer of its own, which also drives the group's gate copy.
+     - Runs record 10, scan enable

@@ -70,23 +70,40 @@ rounded to whole rows: 50.220 um from (210.222, 150.120) to
 (260.442, 200.340) um in the block's coordinates, as ``make check-views``
 derives it from the floorplan settings.
 
-.. list-table:: Blockages over the keep-out
+.. list-table:: The keep-out in each view
    :header-rows: 1
 
    * - View
-     - Blockage
+     - M1 to M5
+     - M6 to M8
    * - Layout (DEF, GDS)
-     - A hard placement blockage and routing obstructions on M1 to M5. No
-       row, rail or strap on M1 to M5 enters it (``make check-floorplan``)
+     - A hard placement blockage and routing obstructions. No cell, row, rail
+       or strap enters it (``make check-floorplan``), and the GDS of either
+       release has no shape on M1 to M5 inside it
+     - The block's supply straps cross it, 18 on M6, 8 on M7 and 5 on M8, the
+       last being parts of the supply pins. No signal wire crosses it
    * - LEF abstract
-     - Obstructions on M1 to M8 and on the threshold-voltage layers over the
-       whole outline, the keep-out included
+     - Open. The obstructions cover the rest of the outline, and no pin
+       shape enters the square
+     - Obstructed over the whole outline, the keep-out included
 
-The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
-so it does not open the keep-out. Chip wiring may cross the block only on M9
-and above. To place the monitor in the corner, you must let it overlap the
-block in the chip floorplan, or write the abstract again with the keep-out
-cut from its M1 to M5 obstructions.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which obstructs every layer that the block uses over the whole outline.
+``flow/lef_keepout.tcl`` then cuts the keep-out from the obstructions on M1
+to M5, so each of these layers keeps two rectangles, (0, 0) to
+(260.442, 150.120) and (0, 150.120) to (210.222, 200.340) um. M6 to M8 and
+the threshold-voltage layers stay obstructed over the whole outline.
+``make check-views`` fails if an obstruction or a pin shape on M1 to M5
+overlaps the square, or if any layer from M1 to M8 is left open outside it.
+
+You place the monitor in the corner, within the square, as an instance that
+overlaps the outline of the block there, so the chip floorplan must allow
+that overlap. The cells of the monitor stay inside the square, and its own
+wiring uses M1 to M5 only. The square is closed to the west and south by the
+obstructions on M1 to M5 and from above by the straps on M6 to M8, so supply
+and signals must reach the monitor on M1 to M5 across the north or east edge
+of the block. The M9 straps of the chip grid pass over the square as they do
+over the rest of the block.
 
 Power
 -----
@@ -278,17 +295,88 @@ ten outputs are tied (``evt_tlast``, ``evt_tdata[63,59,55:51]``,
 Timing models
 ~~~~~~~~~~~~~
 
-Each Liberty view is written by ``write_timing_model`` in a session of its own
-corner, from the functional constraints without their port drivers. Before you
-use them, note what they leave out:
+Each corner has two Liberty models of the cell ``pickering_pec``, a late one
+for the chip's latest paths and an early one for its earliest paths. Both are
+written in one session of their own corner, from the functional constraints
+without their port drivers. Read both models of a corner into the same
+analysis, the late one as the maximum library and the early one as the
+minimum library (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup analysis (latest paths)
+     - Hold analysis (earliest paths)
+   * - SS
+     - ``pickering_pec_ss.lib``
+     - ``pickering_pec_ss_early.lib``
+   * - TT
+     - ``pickering_pec_tt.lib``
+     - ``pickering_pec_tt_early.lib``
+   * - FF
+     - ``pickering_pec_ff.lib``
+     - ``pickering_pec_ff_early.lib``
+
+The block signs off setup at SS and hold at SS and FF. The TT models are
+given for the chip's own analyses.
+
+The two models of a corner have the same pins, arcs, setup and hold checks,
+transition tables and load indexes. They differ only in the delay tables of
+the clock to output arcs and of the arcs from ``core_rst_n`` to
+``ref_tready``, ``evt_tvalid`` and ``phy_ul_tx_valid``. The late model holds
+the latest arrival at each output. In the early model each of these tables
+is moved down to the earliest arrival at the pin's own load and keeps its
+slope over the load index. The transition tables are shared, because the
+earliest and latest slews at the ports differ by at most 0.3 ps.
+
+An input's setup check is its latest arrival at a register against the
+earliest clock arrival there, and its hold check its earliest arrival
+against the latest clock arrival, each with the register's own setup or hold
+time. The hold check is therefore already the figure of the earliest paths,
+and the early model carries the same checks as the late one.
+
+The early model is earlier by the following amounts. The figures are the
+latest arrival less the earliest at the worst port of each group, with the
+port loads of the constraints.
+
+.. list-table:: Late less early output delay in the models, ps (``make check-model-timing``)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - FF
+   * - PHY downlink out
+     - 20.9
+     - 12.0
+   * - PHY uplink out
+     - 32.7
+     - 17.5
+   * - Reference stream
+     - 80.9
+     - 55.6
+   * - Event stream
+     - 199.5
+     - 108.4
+   * - APB
+     - 83.8
+     - 50.7
+   * - Scan ports (``apb_clk``)
+     - 19.2
+     - 11.8
+   * - Scan ports (``core_clk``)
+     - 27.8
+     - 17.3
+   * - ``core_rst_n`` to output
+     - 8.8
+     - 17.0
+
+Before you use the models, note what they leave out:
 
 - The memory macros have typical views only, so every timing, power and drop
   figure through a macro, the models' included, is an estimate.
 - The models carry no on-chip variation: ``write_timing_model`` sets the
   block's 5% derates aside, and no clock uncertainty is in them.
-- Each output has one clock to output figure, the latest arrival, which the
-  chip's hold analysis also uses. The earliest arrival is shorter, up to
-  179 ps on the event stream at SS (table below).
 - Only the functional mode is modelled. Time scan shift on the netlist with
   the shift SDC view.
 - ``VDD`` and ``VSS`` appear in the models as plain input pins.
@@ -331,16 +419,16 @@ model is optimistic.
      - +15.6
    * -
      - Clock to output, early
-     - -34.4
-     - -19.5
+     - -16.4
+     - -10.4
    * - PHY uplink out
      - Clock to output, late
      - +33.1
      - +18.3
    * -
      - Clock to output, early
-     - -38.1
-     - -21.8
+     - -18.4
+     - -11.5
    * - Reference stream
      - Setup
      - +27.7
@@ -355,8 +443,8 @@ model is optimistic.
      - +22.2
    * -
      - Clock to output, early
-     - -105.0
-     - -60.6
+     - -25.1
+     - -15.3
    * - Event stream
      - Setup
      - +31.8
@@ -371,8 +459,8 @@ model is optimistic.
      - +22.2
    * -
      - Clock to output, early
-     - -178.9
-     - -103.2
+     - -20.0
+     - -12.3
    * - APB
      - Setup
      - +38.8
@@ -387,8 +475,8 @@ model is optimistic.
      - +16.4
    * -
      - Clock to output, early
-     - -11.9
-     - -12.2
+     - -0.2
+     - -6.6
    * - Scan ports (apb_clk)
      - Setup
      - +5.1
@@ -415,12 +503,12 @@ model is optimistic.
      - +18.7
    * - Scan ports (apb_clk)
      - Clock to output, early
-     - -27.3
-     - -20.1
+     - -8.3
+     - -10.6
    * - Scan ports (core_clk)
      - Clock to output, early
-     - -35.6
-     - -20.2
+     - -16.7
+     - -10.3
    * - Resets
      - Setup
      - +33.4
@@ -430,11 +518,97 @@ model is optimistic.
      - +25.0
      - +13.3
 
-The differences were not split into their causes. Apart from the early clock
-to output figures, which the models lack, they are of the size of the 5%
-derates over the data path and the clock tree, 5 to 44 ps. You must add
-them to the models' figures, or derate the models in the chip's analysis, to
-keep the block's sign-off margins at its ports.
+The differences were not split into their causes. With the early models in
+place, they are of the size of the 5% derates over the data path and the
+clock tree, up to 44 ps. You must add them to the models' figures, or derate
+the models in the chip's analysis, to keep the block's sign-off margins at
+its ports.
+
+The check then times every port again without derates at either level, as
+the models are written, and fails when an early figure lies more than
+2 ps above the flat timing's earliest, or equals the late figure where the
+flat timing's earliest and latest differ by more than 2 ps.
+
+.. list-table:: Flat timing less model without derates at the worst port of each group, ps (``make check-model-timing``)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS
+     - FF
+   * - PHY downlink out
+     - Clock to output, late
+     - +4.9
+     - +2.0
+   * -
+     - Clock to output, early
+     - +3.7
+     - +1.6
+   * - PHY uplink out
+     - Clock to output, late
+     - +4.9
+     - +2.0
+   * -
+     - Clock to output, early
+     - +3.6
+     - +1.5
+   * - Reference stream
+     - Clock to output, late
+     - +5.1
+     - +2.2
+   * -
+     - Clock to output, early
+     - +4.0
+     - +1.9
+   * - Event stream
+     - Clock to output, late
+     - +5.1
+     - +2.1
+   * -
+     - Clock to output, early
+     - +3.8
+     - +1.6
+   * - APB
+     - Clock to output, late
+     - +18.8
+     - +2.9
+   * -
+     - Clock to output, early
+     - +16.1
+     - +2.1
+   * - Scan ports (``apb_clk``)
+     - Clock to output, late
+     - +14.3
+     - +1.0
+   * -
+     - Clock to output, early
+     - +12.3
+     - +0.4
+   * - Scan ports (``core_clk``)
+     - Clock to output, late
+     - +4.9
+     - +1.9
+   * -
+     - Clock to output, early
+     - +3.7
+     - +1.6
+   * - Resets
+     - Reset to output, late
+     - +8.7
+     - +3.3
+   * -
+     - Reset to output, early
+     - +5.8
+     - +2.6
+
+A positive early difference means that the model gives an earlier arrival
+than the flat timing, which is safe for hold. A positive late difference
+means that the model is optimistic for setup. Most of both comes from the
+load. The model's tables take the chip's load as the whole load of the
+output's driver, while the flat timing adds it to the wire inside the block.
+On the ``apb_clk`` ports at SS the model's clock latency is also about 10 to
+15 ps shorter than the flat timing's, which the setup and hold rows of the
+same report show as well.
 
 PHY
 ---

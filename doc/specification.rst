@@ -438,22 +438,32 @@ builds the frozen release. The ECO is built as follows.
    other cell held.
 #. The new registers are grouped by the clock tree step's own rule
    (``flow/clock_groups.tcl``: at most 16 registers within a 30 um span).
-   Each group is clocked by a copy of the nearest leaf buffer, on that leaf's
-   input net, or by a copy of the snapshot clock gate on the nearest leaf
-   net. The gate copies of each link take the snapshot enable from a buffer
-   of that link's own, placed among them.
+   Each group is clocked by a copy of the nearest leaf buffer, or of the
+   snapshot clock gate, hung on that leaf buffer's input net and placed among
+   the group's registers, so the new registers arrive with the frozen
+   leaves. The gate copies of each link take the snapshot enable from a
+   buffer of that link's own, placed among them.
+#. Each link has a scan enable buffer fed by the buffer behind the
+   ``scan_en`` port. It drives one buffer for each group of new registers,
+   which drives the scan enable of the group's registers and of its gate
+   copy.
 #. The new registers are shared among the 16 core chains so that every chain
    ends equally long, each chain taking a run of them in order of x, one
-   link's band after the other, ahead of the buffers that drive only its scan
-   output.
+   link's band after the other. The run goes just ahead of the chain's last
+   frozen register, which keeps driving the scan output.
 #. Every signal net is routed anew, as the frozen flow routed it. Repair
    against the global routes may add only buffers and hold cells, and
-   repairs hold only where it is missed. No frozen cell is resized, swapped
-   or removed by repair.
+   repairs hold only where it is missed. A frozen cell that repair resizes
+   gets its master back and dont_touch, and repair runs again to buffer
+   around it. A frozen cell whose master then differs fails the stage.
 #. ``flow/eco_fix.tcl`` repairs slew, setup and hold on the extracted ECO
    database with buffers only, to the flow's slew and setup margins and a
-   hold margin of 10 ps, and routes the nets that it changes while every
-   other net keeps its wires.
+   hold margin of 10 ps. The global router then routes only the nets that
+   repair changed, and every other net keeps the guides of the ECO's own
+   global route. Every signal net is routed again in detail along its
+   guides, so the unchanged nets keep the routes on which repair judged
+   them. A second round at the limits runs on the result and is not
+   written. It reports how many buffers it would add, which must be none.
 
 The ECO's hand-off views are written by the frozen design's own targets.
 ``flow/eco_netlist.tcl`` applies the same patch to the frozen synthesized

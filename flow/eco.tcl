@@ -205,10 +205,13 @@ detailed_placement
 hold_frozen PLACED
 
 # Clock the new registers from copies of the tree's nearest leaf cells
-# A register on the core clock gets a copy of the nearest leaf buffer on the
-# leaf's own input net, and a register behind a clock gate a copy of that
-# gate on the nearest leaf net. The registers are grouped as the tree step
-# groups a gate's registers, by fanout and span.
+# Each group of registers gets a copy of the nearest leaf buffer, or of its
+# clock gate, hung on that leaf buffer's own input net and placed among the
+# registers, so that the new registers arrive with the frozen leaves. Gate
+# copies hung below a leaf buffer made the snapshot registers a leaf, a gate
+# and a wire later than their counters, which cost hold buffers, core skew
+# and port skew. The registers are grouped as the tree step groups a gate's
+# registers, by fanout and span.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -228,11 +231,25 @@ dict for {link flops} $by_link {
     dict set flop_link [$inst getName] $link
   }
 }
+
+# Find the frozen scan enable's source, the buffer behind the scan_en port
+set scan_enable_port [$block findBTerm scan_en]
+require {$scan_enable_port ne "NULL"} "the layout has a scan_en port"
+set scan_enable_loads [[$scan_enable_port getNet] getITerms]
+require {[llength $scan_enable_loads] == 1 && [string match BUF* [[[[lindex $scan_enable_loads 0] getInst] getMaster] getName]]} \
+  "the scan_en port drives one buffer"
+set scan_enable_source [[[lindex $scan_enable_loads 0] getInst] getFirstOutput]
+set scan_enable_source [$scan_enable_source getNet]
+touch $scan_enable_source
+
 set span [expr {round($clock_gate_span * $dbu)}]
 set enable_buffer_master BUFx12f_ASAP7_75t_R
+set group_scan_buffer_master BUFx4_ASAP7_75t_R
 set clock_cells 0
 set clock_insts {}
 set enable_buffers {}
+set scan_buffers {}
+set group_scan_buffers {}
 dict for {clock flops} $by_clock {
   lassign $clock kind source
   set clock_pins [lmap inst $flops {$inst findITerm CLK}]
@@ -243,24 +260,41 @@ dict for {clock flops} $by_clock {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set leaf [nearest $leaf_buffers $x $y]
+    set leaf_input [[$leaf findITerm A] getNet]
+    set link [dict get $flop_link [[lindex $group 0] getName]]
     set net [odb::dbNet_create $block "clknet_eco_$clock_cells"]
     $net setSigType CLOCK
+
+    # Give the group a scan enable buffer, fed by the link's own
+    # Joined to the nearest frozen enable net instead, 1,170 new pins spread
+    # over the frozen nets with no bound on fanout or span.
+    if {![dict exists $scan_buffers $link]} {
+      set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer_master] "scan_enable_eco_link_$link"]
+      [$buffer findITerm A] connect $scan_enable_source
+      [$buffer findITerm Y] connect [odb::dbNet_create $block "scan_enable_eco_link_$link"]
+      dict set scan_buffers $link $buffer
+    }
+    set scan_buffer [odb::dbInst_create $block [$db findMaster $group_scan_buffer_master] "scan_enable_eco_$clock_cells"]
+    [$scan_buffer findITerm A] connect [[[dict get $scan_buffers $link] findITerm Y] getNet]
+    set scan_net [odb::dbNet_create $block "scan_enable_eco_$clock_cells"]
+    [$scan_buffer findITerm Y] connect $scan_net
+    foreach inst $group {
+      [$inst findITerm SE] connect $scan_net
+    }
+    lappend group_scan_buffers $scan_buffer
+
     if {$kind eq "port"} {
       require {$source eq "core_clk"} "new registers on a port clock are on core_clk, not $source"
       set cell [odb::dbInst_create $block [$leaf getMaster] "clkbuf_eco_$clock_cells"]
-      [$cell findITerm A] connect [[$leaf findITerm A] getNet]
-      touch [[$leaf findITerm A] getNet]
     } else {
       set original [$block findInst $source]
       require {$original ne "NULL"} "the frozen layout has clock gate [string map {\\ {}} $source]"
       set cell [odb::dbInst_create $block [$original getMaster] "[$original getName]_eco_$clock_cells"]
-      [$cell findITerm SE] connect [[$original findITerm SE] getNet]
-      touch [[$original findITerm SE] getNet]
+      [$cell findITerm SE] connect $scan_net
 
       # Take the enable from a buffer of the link's own
       # Straight from the frozen enable net, gate copies in both links'
       # bands, over 100 um from its driver, missed setup at SS.
-      set link [dict get $flop_link [[lindex $group 0] getName]]
       set key [list $source $link]
       if {![dict exists $enable_buffers $key]} {
         set enable [[$original findITerm ENA] getNet]
@@ -272,22 +306,24 @@ dict for {clock flops} $by_clock {
         dict set enable_buffers $key $buffer
       }
       [$cell findITerm ENA] connect [[[dict get $enable_buffers $key] findITerm Y] getNet]
-      [$cell findITerm CLK] connect [[$leaf getFirstOutput] getNet]
-      touch [[$leaf getFirstOutput] getNet]
     }
+    [$cell findITerm [expr {$kind eq "port" ? "A" : "CLK"}]] connect $leaf_input
+    touch $leaf_input
     [$cell getFirstOutput] connect $net
     foreach inst $group {
       [$inst findITerm CLK] connect $net
     }
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
+    $scan_buffer setLocation $x $y
+    $scan_buffer setPlacementStatus PLACED
     lappend clock_insts $cell
     incr clock_cells
   }
 }
 
-# Put each enable buffer in the middle of its gate copies
-dict for {key buffer} $enable_buffers {
+# Put each enable and scan enable buffer in the middle of its loads
+foreach buffer [concat [dict values $enable_buffers] [dict values $scan_buffers]] {
   set loads {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -299,15 +335,28 @@ dict for {key buffer} $enable_buffers {
   $buffer setPlacementStatus PLACED
   lappend clock_insts $buffer
 }
-puts "eco: $clock_cells clock buffers and gate copies, [dict size $enable_buffers] enable buffers for the new registers"
+puts "eco: $clock_cells clock buffers and gate copies, [dict size $enable_buffers] enable buffers, [dict size $scan_buffers] link and $clock_cells group scan enable buffers for the new registers"
+
+# Report the scan enable buffers' fanout and span
+foreach buffer [concat [dict values $scan_buffers] $group_scan_buffers] {
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  lassign [box_of [concat $loads [list $buffer]]] x0 y0 x1 y1
+  puts [format "eco: scan enable buffer %s, fanout %d, span %.1f um" [$buffer getName] [llength $loads] \
+    [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]]
+}
 
 # Stitch the new registers into the core chains
 # The registers are shared out so that every core chain ends equally long,
-# each chain taking a run of them in order of x. A chain takes its run at its
-# end, ahead of the buffers that drive only its scan output. A buffer whose
-# output also feeds logic stays ahead of the new registers: taken as part of
-# the output's path, one such buffer in chain 11 put the new registers into
-# the path of the tracker's release logic.
+# each chain taking a run of them in order of x. A chain takes its run just
+# ahead of its last frozen register, which keeps driving the scan output, so
+# that the ECO changes no port register. Appended after it, snapshot
+# registers behind the gate copies drove two scan outputs and missed the
+# port skew limit.
 set chains [trace_scan_chains]
 set chain_middles {}
 set lengths {}
@@ -352,38 +401,26 @@ foreach chain_entry [lsort -integer -index 1 $chain_middles] {
 }
 require {$first == [llength $new_flops]} "every new register joins a chain"
 
-# Give each new register the scan enable of the nearest frozen register
-# One enable net for a whole chain's new registers reached over 300 pins.
-set enables {}
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_insts [$inst getName]] || [$inst findITerm SE] eq "NULL"} continue
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-    lappend enables [list $net {*}[middle $inst]]
-  }
-}
+# Put each chain's run between its last two registers
 dict for {chain flops} $joining {
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set net [$port getNet]
-  set end $port
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while {1} {
     set driver ""
-    set loads [$net getBTermCount]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } else {
-        incr loads
       }
     }
     require {$driver ne ""} "the scan output of chain $chain has a driver"
-    if {[$driver findITerm SI] ne "NULL" || $loads > 1} break
-    set end [$driver findITerm A]
-    require {$end ne "NULL" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} "chain $chain ends in buffers after its last flop"
-    set net [$end getNet]
+    if {[$driver findITerm SI] ne "NULL"} break
+    require {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} "chain $chain ends in buffers after its last register"
+    set net [[$driver findITerm A] getNet]
   }
+  require {[dict exists $frozen_insts [$driver getName]]} "chain $chain ends in a frozen register"
+  set last [$driver findITerm SI]
+  set net [$last getNet]
   touch $net
-  $end disconnect
+  $last disconnect
 
   # Take one link's band after the other, so the chain crosses between them once
   set order {}
@@ -401,14 +438,11 @@ dict for {chain flops} $joining {
   }
   foreach inst $order {
     [$inst findITerm SI] connect $net
-    set enable [nearest $enables {*}[middle $inst]]
-    [$inst findITerm SE] connect $enable
-    touch $enable
     set net [[$inst findITerm QN] getNet]
     touch $net
   }
-  $end connect $net
-  puts "eco: chain $chain takes [llength $flops] new registers"
+  $last connect $net
+  puts "eco: chain $chain takes [llength $flops] new registers ahead of [string map {\\ {}} [$driver getName]]"
 }
 write_scan_chains [trace_scan_chains] $out_dir/place/scan_chains.tsv
 
@@ -438,35 +472,17 @@ global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/route/congestion_eco.rpt
 
 # Repair with buffers only, against the global routes
-# Repair may use only buffers and hold cells, and may not remove, clone or
-# swap, so that no frozen cell changes. A frozen buffer that repair resizes
-# is given its own master back.
 estimate_parasitics -global_routing
 report_slack "before repair"
-set masters {}
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_insts [$inst getName]]} {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-}
+set masters [frozen_masters [dict keys $frozen_insts]]
 set_dont_use [get_lib_cells *]
 unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
+repair_around_frozen $masters $slew_margin $cap_margin $setup_margin
 
 # Repair only outright hold misses before routing
 # The fix stage repairs hold to its margin on the extracted wires.
 repair_timing -hold -hold_margin 0 {*}$buffers_only
-set restored 0
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  require {$inst ne "NULL"} "repair keeps frozen cell [string map {\\ {}} $name]"
-  if {[$inst getMaster] ne $master} {
-    $inst swapMaster $master
-    incr restored
-  }
-}
-puts "eco: $restored frozen cells given their own master back after repair"
+check_frozen_cells $masters
 hold_frozen LOCKED
 detailed_placement
 hold_frozen PLACED
@@ -478,7 +494,7 @@ report_slack "at global route"
 
 # Fill and route in detail
 fill_rows
-lassign [route_in_detail $out_dir/route/drc_eco.rpt] violations access_nets
+lassign [route_in_detail $out_dir/route/drc_eco.rpt $eco_route_rounds] violations access_nets
 set antennas [check_antennas -report_file $out_dir/route/antenna_eco.rpt]
 puts "eco: $violations routing violations, $antennas antenna violations"
 puts "eco: $patch_nets nets changed by the patch, [llength $access_nets] routed anew for pin access"

@@ -42,46 +42,33 @@ odb::dbDatabase_destroy $frozen_db
 # Repair slew, setup and hold on the extracted wires with buffers only
 # The slew and setup margins are the flow's, so that sign-off's own
 # extraction, which reads a few picoseconds apart, still passes. Buffers
-# that the ECO added may be resized; frozen cells get their masters back.
+# that the ECO added may be resized, and frozen cells keep their masters.
 remove_fillers
-set cells {}
-set masters {}
+global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
-  lappend cells [$inst getName]
-  dict set before [$inst getName] [$inst getMaster]
-  if {[dict exists $frozen_names [$inst getName]]} {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
+set masters [frozen_masters [dict keys $frozen_names]]
 set_dont_use [get_lib_cells *]
 unset_dont_use [get_lib_cells $eco_buffers]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
+repair_around_frozen $masters $slew_margin $cap_margin $setup_margin
 
 # Repair hold with the delay cells too
 # Free for slew repair as well, the delay cells went into long nets as
 # buffers, and a chain of them cost 21.5 ps of setup at SS.
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$buffers_only
-set restored 0
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  require {$inst ne "NULL"} "repair keeps cell [string map {\\ {}} $name]"
-  if {[$inst getMaster] ne $master} {
-    $inst swapMaster $master
-    incr restored
-  }
-}
-set added [expr {[llength [$block getInsts]] - [llength $cells]}]
-puts "eco: repair added $added buffers; $restored frozen cells given their own master back"
+check_frozen_cells $masters
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: repair added $added buffers"
 report_slack "repaired, changed nets estimated"
 
 # Legalize the new and resized buffers with every other cell held
 set held {}
-dict for {name master} $before {
+dict for {name entry} $before {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getMaster] eq $master} {
+  if {$inst ne "NULL" && [$inst getMaster] eq [lindex $entry 0]} {
     lappend held $name
   }
 }
@@ -90,28 +77,71 @@ detailed_placement
 hold_cells $held PLACED
 check_placement -verbose
 
-# Route every signal net again
-# With the other nets' wires kept, the detailed router found no access point
-# for a pin of a changed net (DRT-1231 on u_regs.channel_words[38] SE), as
-# the ECO's own routing had with the frozen wires kept.
+# Find the cells that repair added, resized or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+
+# Route the changed nets globally, keeping every other net's guides
+# Routed anew in detail with every other wire kept, the changed nets made
+# the router rip up kept nets, and it then stopped on kept pins without an
+# access point (DRT-1231, config_words[99] SI in the first round and a
+# counter's SE in the second, about 20 minutes into each). Every signal net
+# is therefore routed again in detail, along its guides from the ECO's own
+# global route, so that the unchanged nets take the routes that repair was
+# judged on. Routed anew from a fresh global route, long nets took other
+# paths and their slew rose past the limit after repair.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+set rerouted [destroy_wires [dict keys $nets] "changed by repair"]
+global_route -end_incremental -congestion_report_file $out_dir/congestion_fix.rpt
+set guided 0
 set signal_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     lappend signal_nets [$net getName]
+    if {[llength [$net getGuides]] > 0 || [$net getITermCount] + [$net getBTermCount] < 2} {
+      incr guided
+    }
   }
 }
-set rerouted [destroy_wires $signal_nets "every signal net"]
-global_route -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $out_dir/congestion_fix.rpt
+require {$guided == [llength $signal_nets]} "every signal net has guides after the incremental global route"
+destroy_wires $signal_nets "every signal net, routed again along its guides"
 fill_rows
-lassign [route_in_detail $out_dir/drc.rpt] violations access_nets
+lassign [route_in_detail $out_dir/drc.rpt $eco_fix_route_rounds] violations access_nets
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "eco: $violations routing violations, $antennas antenna violations"
-puts "eco: the fix routed $rerouted nets anew, [llength $access_nets] of them again for pin access"
+puts "eco: [llength $changed] cells changed, $rerouted nets routed anew globally, [llength $access_nets] routed again for pin access"
 write_db $out_dir/final.odb
 
 # Report the slack on extracted wires
 extract_and_report $out_dir/final.spef $out_dir/slack.txt [list \
   "routing_violations $violations" "antenna_violations $antennas" \
-  "fix_buffers $added" "fix_rerouted_nets $rerouted" "access_rerouted_nets [llength $access_nets]"]
-report_check_types -max_slew -violators
+  "fix_buffers $added" "fix_changed_cells [llength $changed]" "fix_global_rerouted_nets $rerouted" \
+  "access_rerouted_nets [llength $access_nets]"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Run a second round on the result, at the limits themselves
+# Nothing of it is written. It shows whether the fix converged.
+set cells [llength [$block getInsts]]
+set_dont_use [get_lib_cells *]
+unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 0 {*}$buffers_only
+repair_timing -hold -hold_margin 0 {*}$buffers_only
+set second [expr {[llength [$block getInsts]] - $cells}]
+puts "eco: a second round at the limits would add $second buffers"
+set summary [open $out_dir/slack.txt a]
+puts $summary "second_round_buffers $second"
+close $summary

@@ -4,12 +4,71 @@
 set eco_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set buffers_only {-skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
 set eco_route_rounds 4
+set eco_fix_route_rounds 8
 
 # Repair hold only below a small margin
 # The frozen layout signed off with 12.7 ps of hold at FF. At the flow's own
 # margin of 25 ps, repair of the ECO put 1,764 hold buffers into frozen paths
 # that had signed off, so the ECO repairs only what falls below this.
 set eco_hold_margin 10
+
+# List the masters of the frozen cells
+proc frozen_masters {names} {
+  global block
+  set masters {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set masters $name [$inst getMaster]
+    }
+  }
+  return $masters
+}
+
+# Repair slew and setup until no frozen cell is resized
+# Marking every frozen cell dont_touch stops repair_design from putting a
+# buffer ahead of a frozen load (RSZ-3006), so only a frozen cell that repair
+# resized gets its master back and dont_touch, and repair runs again to
+# buffer around it. Given its old master back without another round, a
+# frozen buffer brought its slew miss back.
+proc repair_around_frozen {masters slew_margin cap_margin setup_margin} {
+  global block buffers_only
+  for {set round 1} {1} {incr round} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$buffers_only
+    set resized 0
+    dict for {name master} $masters {
+      set inst [$block findInst $name]
+      require {$inst ne "NULL"} "repair keeps frozen cell [string map {\\ {}} $name]"
+      if {[$inst getMaster] ne $master} {
+        puts "eco: repair resized frozen cell [string map {\\ {}} $name] to [[$inst getMaster] getName], given [$master getName] back"
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+        incr resized
+      }
+    }
+    puts "eco: repair round $round resized $resized frozen cells"
+    if {$resized == 0} break
+    require {$round < 3} "repair keeps every frozen master within three rounds"
+  }
+}
+
+# Fail unless every frozen cell kept its master, and free the cells again
+proc check_frozen_cells {masters} {
+  global block
+  set changed 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    require {$inst ne "NULL"} "repair keeps frozen cell [string map {\\ {}} $name]"
+    $inst setDoNotTouch 0
+    if {[$inst getMaster] ne $master} {
+      puts "eco: repair changed frozen cell [string map {\\ {}} $name] from [$master getName] to [[$inst getMaster] getName]"
+      incr changed
+    }
+  }
+  require {$changed == 0} "repair keeps the master of every frozen cell"
+  puts "eco: [dict size $masters] frozen cells kept their masters through repair"
+}
 
 # Remove the wires of the named nets
 proc destroy_wires {names label} {
@@ -70,15 +129,15 @@ proc fill_rows {} {
 # Route in detail, routing anew each net whose pin loses its access
 # A new cell or wire can take the last access point of a pin whose net kept
 # its wires, and the router then stops with DRT-1231. That net's wires are
-# removed and the router runs again, for at most eco_route_rounds rounds.
-proc route_in_detail {drc_report} {
-  global block eco_route_rounds route_log
+# removed and the router runs again, for at most the given number of rounds.
+proc route_in_detail {drc_report rounds} {
+  global block route_log
   set rerouted {}
   for {set round 1} {1} {incr round} {
     puts "eco: detailed route, round $round"
     if {![catch {tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]} message]} break
     require {[string match *DRT-1231* $message]} "detailed route ends without error, not with $message"
-    require {$round < $eco_route_rounds} "detailed route finishes within $eco_route_rounds rounds"
+    require {$round < $rounds} "detailed route finishes within $rounds rounds"
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     require {[llength $pins] > 0} "the router names the pin that has no access point"
     set names {}

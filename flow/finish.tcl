@@ -24,8 +24,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out_dir/$design.v
 
-# Write the LEF abstract
+# Write the LEF abstract, open over the monitor keep-out on M1 to M5
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+source flow/lef_keepout.tcl
 
 # Give KLayout the LEFs that the layout was made with
 # The platform's technology file brings the layer map. Its LEF list is

@@ -16,7 +16,9 @@ proc refuse {message} {
 }
 
 set sdc $views/${design}_func.sdc
-foreach file [list $sdc $views/$design.v $views/$design.lef $views/${design}_$corner.lib $views/${design}_$corner.spef] {
+set late_model $views/${design}_$corner.lib
+set early_model $views/${design}_${corner}_early.lib
+foreach file [list $sdc $views/$design.v $views/$design.lef $late_model $early_model $views/${design}_$corner.spef] {
   if {![file exists $file] || [file size $file] == 0} {
     refuse "$file is missing or empty"
   }
@@ -48,7 +50,9 @@ while {[gets $stream line] >= 0} {
 close $stream
 close $written
 
-# Read the routed netlist with its parasitics, or the model in a wrapper
+# Read the routed netlist with its parasitics, or the models in a wrapper
+# The late model times the latest paths and the early one the earliest, as
+# the chip reads them.
 if {$level eq "flat"} {
   read_physical_views
   read_timing_views $corner
@@ -60,7 +64,8 @@ if {$level eq "flat"} {
   read_lef $tech_lef
   read_lef $views/$design.lef
   read_timing_views $corner
-  read_liberty $views/${design}_$corner.lib
+  read_liberty -max $late_model
+  read_liberty -min $early_model
 
   # Declare the wrapper's ports as the netlist declares the block's
   set declarations {}
@@ -117,16 +122,19 @@ foreach port [get_ports -filter "direction == output"] {
   if {![dict exists $port_clocks $name]} continue
   set_output_delay 0 -clock [get_clocks [dict get $port_clocks $name]] $port
 }
-foreach port [get_ports -filter "direction == output"] {
-  set name [get_full_name $port]
-  foreach clock [all_clocks] {
-    foreach side {max min} {
-      foreach end [find_timing_paths -from $clock -to $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
-        keep $name output_$side [get_name $clock] [$end data_arrival_time] $side
+proc measure_outputs {kind} {
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    foreach clock [all_clocks] {
+      foreach side {max min} {
+        foreach end [find_timing_paths -from $clock -to $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+          keep $name ${kind}_$side [get_name $clock] [$end data_arrival_time] $side
+        }
       }
     }
   }
 }
+measure_outputs output
 
 # Launch every input at its clock's edge, the asynchronous ones at the first clock's
 foreach port [get_ports -filter "direction == input"] {
@@ -141,31 +149,59 @@ foreach port [get_ports -filter "direction == input"] {
 # latency plus the setup time, and its hold figure the clock's latency less
 # the earliest arrival plus the hold time. A path to an output port gives
 # its delay.
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports || $name in $constant} continue
-  foreach clock [all_clocks] {
-    foreach side {max min} {
-      foreach end [find_timing_paths -from $port -to $clock -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
-        set end_pin [get_full_name [$end pin]]
-        set arrival [$end data_arrival_time]
-        if {$end_pin in $port_names} {
-          if {$side eq "max"} {
-            keep $name through $end_pin $arrival max
+proc measure_inputs {setup hold through} {
+  global clock_ports constant port_names through_ports
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in $constant} continue
+    foreach clock [all_clocks] {
+      foreach side {max min} {
+        foreach end [find_timing_paths -from $port -to $clock -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+          set end_pin [get_full_name [$end pin]]
+          set arrival [$end data_arrival_time]
+          if {$end_pin in $port_names} {
+            if {$side eq "max"} {
+              keep $name $through $end_pin $arrival max
+              dict set through_ports $name $port
+            }
+            continue
           }
-          continue
-        }
-        set latency [$end target_clk_delay]
-        set check [$end margin]
-        if {$side eq "max"} {
-          keep $name setup [get_name $clock] [expr {$arrival - $latency + $check}] max
-        } else {
-          keep $name hold [get_name $clock] [expr {$latency - $arrival + $check}] max
+          set latency [$end target_clk_delay]
+          set check [$end margin]
+          if {$side eq "max"} {
+            keep $name $setup [get_name $clock] [expr {$arrival - $latency + $check}] max
+          } else {
+            keep $name $hold [get_name $clock] [expr {$latency - $arrival + $check}] max
+          }
         }
       }
     }
   }
 }
+set through_ports {}
+measure_inputs setup hold through
+
+# Measure every port again without derates, as the models are written
+# The earliest path from an input to an output is measured once the input's
+# hold exceptions are removed, because they drop it before it reaches the
+# output. The inputs then stop launching, so that the outputs are measured
+# from the clock edge alone.
+unset_timing_derate
+measure_inputs nominal_setup nominal_hold nominal_through_max
+dict for {name port} $through_ports {
+  unset_path_exceptions -hold -from $port
+  foreach end [find_timing_paths -from $port -to [get_ports -filter "direction == output"] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+    keep $name nominal_through_min [get_full_name [$end pin]] [$end data_arrival_time] min
+  }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || $name in $constant} continue
+  set clock [expr {[dict exists $port_clocks $name] ? [dict get $port_clocks $name] : [get_name [lindex [all_clocks] 0]]}]
+  unset_input_delay -clock [get_clocks $clock] $port
+}
+measure_outputs nominal_output
+
 if {[dict size $figures] == 0} {
   refuse "no port has a timed path"
 }

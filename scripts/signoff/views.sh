@@ -19,7 +19,7 @@ done
 [ -n "${PYTHON_EXE:-}" ] && [ -x "$PYTHON_EXE" ] || fail "PYTHON_EXE does not name a Python with the klayout module"
 [ -d "$views" ] || fail "the views folder $views is missing"
 for file in $design.gds $design.def $design.v $design.lef scan_chains.tsv \
-  ${design}_{ss,tt,ff}.lib ${design}_{ss,tt,ff}.spef ${design}_{func,shift}.sdc; do
+  ${design}_{ss,tt,ff}.lib ${design}_{ss,tt,ff}_early.lib ${design}_{ss,tt,ff}.spef ${design}_{func,shift}.sdc; do
   [ -s "$views/$file" ] || fail "$views/$file is missing or empty"
 done
 mkdir -p "$out"
@@ -52,4 +52,4 @@ run ss.func env CORNER=ss MODE=func "${session[@]}" scripts/signoff/views_timing
 run tt.shift env CORNER=tt MODE=shift "${session[@]}" scripts/signoff/views_timing.tcl
 run ff.func env CORNER=ff MODE=func "${session[@]}" scripts/signoff/views_timing.tcl
 
-echo "PASS: views: GDS, DEF, LEF, netlist, chain list, Liberty at SS, TT and FF, SPEF at SS, TT and FF, and the func and shift constraints read back"
+echo "PASS: views: GDS, DEF, LEF, netlist, chain list, late and early Liberty at SS, TT and FF, SPEF at SS, TT and FF, and the func and shift constraints read back"

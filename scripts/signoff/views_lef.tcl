@@ -54,7 +54,7 @@ if {$row_height eq ""} {
 }
 set side [expr {round($keepout_fraction * $height / $row_height) * $row_height}]
 set keepout [list [expr {$width - $side}] [expr {$height - $side}] $width $height]
-puts [format "keep-out %.3f um square at (%.3f, %.3f) to (%.3f, %.3f), blocked on %s" \
+puts [format "keep-out %.3f um square at (%.3f, %.3f) to (%.3f, %.3f), open on %s" \
   [um $side] {*}[lmap value $keepout {um $value}] [join $keepout_layers ", "]]
 
 # Find whether a set of rectangles covers a box
@@ -106,13 +106,76 @@ dict for {layer rectangles} $obstructions {
 }
 puts "obstructions over the whole outline: [expr {[llength $whole] ? [join $whole {, }] : {none}}]"
 
-# Check that every keep-out layer is blocked over the keep-out
+# Find whether a rectangle overlaps a box by a positive area
+proc overlaps {rectangle box} {
+  lassign $rectangle x0 y0 x1 y1
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  return [expr {$x0 < $box_x1 && $x1 > $box_x0 && $y0 < $box_y1 && $y1 > $box_y0}]
+}
+
+# Check that no obstruction or pin on the keep-out layers enters the keep-out
+# The chip places its monitor there and wires it on these layers, so a shape
+# that only touches the keep-out's edge is allowed.
 foreach layer $keepout_layers {
-  if {![dict exists $obstructions $layer] || ![covers [dict get $obstructions $layer] $keepout]} {
-    refuse "the LEF has no obstruction over the monitor keep-out on $layer"
+  if {![dict exists $obstructions $layer]} continue
+  foreach rectangle [dict get $obstructions $layer] {
+    if {[overlaps $rectangle $keepout]} {
+      refuse [format "the LEF obstructs the monitor keep-out on %s, from (%.3f, %.3f) to (%.3f, %.3f)" \
+        $layer {*}[lmap value $rectangle {um $value}]]
+    }
   }
 }
-puts "the keep-out is blocked on [join $keepout_layers {, }]"
+set used [dict keys $obstructions]
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} continue
+      lappend used [$layer getName]
+      if {[$layer getName] in $keepout_layers && [overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+        refuse "pin [$mterm getName] has a shape in the monitor keep-out on [$layer getName]"
+      }
+    }
+  }
+}
+puts "no obstruction or pin on [join $keepout_layers {, }] enters the keep-out"
+
+# Check that the rest of the outline is obstructed on every layer in use
+# The layers in use are the routing layers up to the highest one that carries
+# an obstruction or a pin. The rest of the outline is the part south of the
+# keep-out and the part west of it.
+set routing {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing [$layer getName]
+  }
+}
+set top -1
+foreach layer $used {
+  set top [expr {max($top, [lsearch -exact $routing $layer])}]
+}
+if {$top < 0} {
+  refuse "the LEF has no obstruction or pin on a routing layer"
+}
+lassign $keepout keepout_x0 keepout_y0
+set rest [list [list 0 0 $width $keepout_y0] [list 0 $keepout_y0 $keepout_x0 $height]]
+set over {}
+foreach layer [lrange $routing 0 $top] {
+  if {![dict exists $obstructions $layer]} {
+    refuse "the LEF has no obstruction on $layer"
+  }
+  foreach part $rest {
+    if {![covers [dict get $obstructions $layer] $part]} {
+      refuse [format "the LEF leaves %s open outside the monitor keep-out, within (%.3f, %.3f) to (%.3f, %.3f)" \
+        $layer {*}[lmap value $part {um $value}]]
+    }
+  }
+  if {[covers [dict get $obstructions $layer] $keepout]} {
+    lappend over $layer
+  }
+}
+puts "obstructions outside the keep-out: [join [lrange $routing 0 $top] {, }]"
+puts "obstructions over the keep-out too: [expr {[llength $over] ? [join $over {, }] : {none}}]"
 
 # Sort the pins into signals and supplies
 set supplies {}
