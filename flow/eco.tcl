@@ -269,12 +269,14 @@ dict for {clock flops} $by_clock {
     # Joined to the nearest frozen enable net instead, 1,170 new pins spread
     # over the frozen nets with no bound on fanout or span.
     if {![dict exists $scan_buffers $link]} {
-      set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer_master] "scan_enable_eco_link_$link"]
+      set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer_master] "scan_enable_buffer_eco_link_$link"]
       [$buffer findITerm A] connect $scan_enable_source
       [$buffer findITerm Y] connect [odb::dbNet_create $block "scan_enable_eco_link_$link"]
       dict set scan_buffers $link $buffer
     }
-    set scan_buffer [odb::dbInst_create $block [$db findMaster $group_scan_buffer_master] "scan_enable_eco_$clock_cells"]
+    # Name the buffers apart from their nets, since a SPEF reader takes a
+    # node of a net named as a cell for a pin of that cell.
+    set scan_buffer [odb::dbInst_create $block [$db findMaster $group_scan_buffer_master] "scan_enable_buffer_eco_$clock_cells"]
     [$scan_buffer findITerm A] connect [[[dict get $scan_buffers $link] findITerm Y] getNet]
     set scan_net [odb::dbNet_create $block "scan_enable_eco_$clock_cells"]
     [$scan_buffer findITerm Y] connect $scan_net
