@@ -91,6 +91,7 @@ $(FINISH)/$(DESIGN)_%.sdc: $(FINISH)/$(DESIGN)_ss.spef flow/sdc.tcl $(CONSTRAINT
 	MODE=$* $(OPENROAD) flow/sdc.tcl | tee $(FINISH)/sdc_$*.log
 
 $(FINISH)/layout.png $(FINISH)/congestion.png &: $(BUILD)/route/final.odb flow/picture.tcl
+	mkdir -p $(FINISH)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 flow/picture.tcl | tee $(FINISH)/picture.log
 
 # Test command of the project
@@ -146,7 +147,9 @@ OWN_CHECKS := signoff-scan-shift signoff-reset-x signoff-slvt signoff-utilizatio
 
 .PHONY: own-signoff signoff-faults signoff-count-placement $(OWN_CHECKS)
 
-# SIGNOFF_FLAGS passes options to both runs, such as --record or --release
+# SIGNOFF_FLAGS passes options to both runs, --record or --release
+# The command writes the record only in a run of its own, and a release run
+# compares its figures with that record.
 # The frozen layout's sign-off runs while the ECO is built, each with its own
 # share of the cores.
 SIGNOFF_FLAGS ?=
