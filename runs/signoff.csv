@@ -24,16 +24,16 @@ pickering_pec_eco,bench_cycles,23010
 pickering_pec_eco,bench_decoder_latency_cycles,25
 pickering_pec_eco,bench_evt_dropped_undercount,40
 pickering_pec_eco,bench_link_words_per_kcycle,1000
-pickering_pec_eco,cell_area_um2,13375.9
+pickering_pec_eco,cell_area_um2,13367.1
 pickering_pec_eco,core_area_um2,51186.3
 pickering_pec_eco,die_area_um2,52177
 pickering_pec_eco,excepted_endpoints,9490
 pickering_pec_eco,exceptions,11
-pickering_pec_eco,hold_slack_ns,0.001827
+pickering_pec_eco,hold_slack_ns,0.007426
 pickering_pec_eco,max_delays_ns,11.0666
 pickering_pec_eco,period_ns,1.0666
-pickering_pec_eco,power_mw,127.386
-pickering_pec_eco,setup_slack_ns,0.066631
+pickering_pec_eco,power_mw,127.393
+pickering_pec_eco,setup_slack_ns,0.051021
 pickering_pec_eco,synth_cells,79633
 pickering_pec_eco,timed_endpoints,59114
-pickering_pec_eco,wire_length_um,612781
+pickering_pec_eco,wire_length_um,613643
