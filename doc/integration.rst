@@ -672,12 +672,8 @@ the same targets with
 ``FINAL=build/pickering_pec_eco/tree/build/pickering_pec/route/final.odb
 CHECKS=build/pickering_pec_eco/checks``, as ``make signoff`` runs them.
 
-The ECO release is not signed off. Its port skew is 63.0 ps at SS against
-the 53.3 ps that the port budgets allow, at 2 of 1,557 port registers: new
-snapshot registers at the ends of scan chains, whose ``scan_out`` paths make
-them port registers. Seven pins exceed the 0.32 ns slew limit at SS and three
-at FF (runs record 09). Its figures beside the frozen release's, from the
-rebuild in runs record 09:
+The ECO release is signed off to the frozen release's limits (runs record
+10). Its figures beside the frozen release's, from release 1.1's clean run:
 
 .. list-table:: Core clock insertion delay and skew of both releases (``make signoff-clocks``)
    :header-rows: 1
@@ -694,32 +690,35 @@ rebuild in runs record 09:
      - 291.6 to 347.5
      - 55.9
      - 13,267
-     - 288.1 to 409.6
-     - 121.5
+     - 293.4 to 379.0
+     - 85.6
    * - TT
      - 12,097
      - 219.7 to 261.4
      - 41.7
      - 13,267
-     - 218.1 to 310.2
-     - 92.1
+     - 222.4 to 283.6
+     - 61.2
    * - FF
      - 12,097
      - 179.1 to 214.1
      - 35.1
      - 13,267
-     - 178.0 to 254.2
-     - 76.2
+     - 182.0 to 229.6
+     - 47.6
 
-The ECO's latest sinks are the new snapshot registers. Their clock comes from
-a copy of the snapshot clock gate that hangs on a leaf net of the finished
-tree, so it arrives one gate delay later than at the frozen registers, whose
-gate copies the tree step balanced. The skew figure is the spread of all
-arrivals; the port registers, which the port budgets depend on, are the
-subject of the port skew check (63.0 ps at SS in the ECO, 26.0 ps in the
-frozen release). The ECO's IR drop is 2.27% on the worse rail, as in the
-frozen release, and its power at TT 127.4 mW (sign-off ``ir`` and ``power``
-of the rebuild in runs record 09).
+The ECO's new registers are clocked by copies of leaf buffers and of the
+snapshot clock gate, hung on the input nets of the tree's leaf buffers, so
+they arrive with the frozen leaves. The copies load the nets above the
+leaves, and the ECO routes the clock nets anew, so some frozen registers
+arrive later than in the frozen release, and the latest sink at SS and TT is
+a frozen register. The skew figure is the spread of all arrivals. The port
+registers, which the port budgets depend on, are the subject of the port
+skew check: 26.9 ps at SS in the ECO and 26.0 ps in the frozen release,
+against the 53.3 ps that the budgets allow. Every scan output is still
+driven by a frozen register. The ECO's IR drop is 2.27% on the worse rail,
+as in the frozen release, and its power at TT 127.4 mW (sign-off ``ir`` and
+``power``).
 
 Hand-off views
 --------------
@@ -745,8 +744,11 @@ Hand-off views
    * - Parasitics
      - ``pickering_pec_ss.spef``, ``_tt``, ``_ff``
      - ``make views``
-   * - Timing models
+   * - Timing models, late (setup)
      - ``pickering_pec_ss.lib``, ``_tt``, ``_ff``
+     - ``make views``
+   * - Timing models, early (hold)
+     - ``pickering_pec_ss_early.lib``, ``_tt_early``, ``_ff_early``
      - ``make views``
    * - Constraints
      - ``pickering_pec_func.sdc``, ``pickering_pec_shift.sdc``

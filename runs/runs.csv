@@ -12,3 +12,7 @@ eco_late_change,2026-12-25,6c00ab0,2,signoff,-6.9,-18.0,12.7,0,0,79309,13420.1,0
 eco_kept_wires,2026-12-25,78617ce,2,detailed route,,,,0,10504,,,09_eco_closure.rst
 eco_closure_rebuild_frozen,2026-12-26,14ac7fc,2,signoff,75.7,0,11.2,0,0,74639,12521.3,09_eco_closure.rst
 eco_closure,2026-12-26,41cb700,2,signoff,66.6,0,1.8,0,0,79633,13375.9,09_eco_closure.rst
+eco_incremental_route,2026-12-26,f6d59f1,2,detailed route,49.2,,9.9,0,341,,,10_eco_convergence.rst
+eco_guided_route,2026-12-26,f6d59f1,2,route,49.1,0,7.4,0,0,,,10_eco_convergence.rst
+release_1_1_frozen,2026-12-26,a5608c5,2,signoff,75.7,0,11.2,0,0,74639,12521.3,10_eco_convergence.rst
+release_1_1_eco,2026-12-26,a5608c5,2,signoff,51.0,0,7.4,0,0,79633,13367.1,10_eco_convergence.rst
