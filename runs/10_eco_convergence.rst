@@ -286,12 +286,15 @@ found up to date:
 - ``make signoff-eco SIGNOFF_FLAGS=--record``: the ECO's figures moved, so it
   wrote the record, committed as ``runs/signoff.csv``;
 - ``signoff run signoff/pickering_pec_eco.toml --release`` against that
-  record.
+  record, in 21.7 minutes at 10 cores.
+
+The record run of the ECO passed too (29 items, the record check not
+applicable). The release verdicts:
 
 .. code-block:: text
 
    SIGNOFF PASS pickering_pec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS pickering_pec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pickering_pec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The project's own scripts passed on both layouts (scan shift through all 17
 chains, four-state reset, SLVT share, utilization, clocks, the views read
