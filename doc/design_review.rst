@@ -212,3 +212,145 @@ found and the run that covers each.
        ``scan_en`` port, and each clock group of new registers has one
        buffer of its own, which also drives the group's gate copy.
      - Runs record 10, scan enable
+
+Defect ECO
+----------
+
+The plan of release 1.2 (the specification's "Defect ECO" section with the
+fixed behaviour in the interface document) was read against the
+requirements, the specification and the plan alone, before the patch was
+written. The commonest cases came first: a drop in the cycle of a snapshot
+and clear, both links dropping at the full count, setup phases of one to four
+cycles on counter reads, configuration writes and the ``CTRL`` write, a reset
+of either domain in the middle of an access, and the clock, scan and hold of
+the new cells. No fault of high severity was found. The cases that held
+include the split of drops between intervals, long setups on every kind of
+register, back-to-back transfers with ``apb_psel`` held, the register counts
+of the change and the budget of ``apb_penable`` (5.47 ns inside the block, as
+for ``apb_psel``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An access cut by a reset has no stated outcome. A ``CTRL`` write with
+       ``SNAPSHOT`` and ``CLEAR`` is performed, ``apb_rst_n`` is asserted
+       before ``apb_pready``, and a requester that holds its access phase
+       through the reset gets a second copy and clear.
+     - Medium
+     - The interface states that a transfer under way at ``apb_rst_n`` is
+       abandoned, that a held access phase is a new access after it, and
+       that a ``CTRL`` write waiting at ``core_rst_n`` is refused with
+       ``apb_pslverr``.
+     - Bench ``resets`` run on release 1.2
+   * - D2
+     - A ``CTRL`` write in the first cycle after a core reset falls under two
+       rules, waiting for the reload that is in progress or being refused.
+     - Medium
+     - Refusal comes first and is stated so. The RTL already completes a
+       refused access without waiting.
+     - Bench ``resets`` run, access in the first cycle after each reset
+   * - D3
+     - Whether a record is dropped when the head leaves a full queue in the
+       same cycle is not defined, so exact counting cannot be checked under
+       random ``evt_tready``.
+     - Medium
+     - The interface defines free entries at the start of the cycle, 16
+       entries with the head, link 0 first.
+     - Formal proof of the count path (``make fix-proofs``); bench
+       ``backpressure`` run
+   * - D4
+     - The clock tree step split the configuration words' and ``SCRATCH``'s
+       gates into copies on one enable net. Moving only the gates named in
+       the logical netlist leaves copies that still write in the setup phase.
+     - Medium
+     - Every gate on a changed gate's old enable net moves with it, and the
+       ECO stage fails if a clock gate is left on such a net.
+     - ECO stage check; bench ``registers`` run with data that changes
+       during a long setup
+   * - D5
+     - A register missing from the list of changed registers keeps its
+       release 1.1 cone in the layout and in the logical netlist alike.
+     - Medium
+     - None needed in the flow. The sign-off equivalence check compares the
+       patched RTL with the logical netlist, so such a register fails it.
+     - Sign-off ``equivalence`` on release 1.2
+   * - D6
+     - "Nearest leaf buffer" and "a chain" are not limited to the new
+       register's own clock, so a register in the APB area could be clocked
+       by an ``apb_clk`` leaf or stitched into the ``apb_clk`` chain.
+     - Medium
+     - The plan names leaves of the ungated ``core_clk`` tree and
+       ``core_clk`` chains only, as the scripts select them.
+     - Sign-off ``crossings`` and ``clocks``; scan shift simulation
+   * - D7
+     - The targets pass on a design that counts twice or is never exercised,
+       and the full count cannot be reached in simulation.
+     - Medium
+     - The undercount is bounded from both sides, the bench reports how
+       often double drops and long setups occur, and a formal proof covers
+       the count path from any start value, the full count included.
+     - Goals of ``signoff/pickering_pec_fix.toml``; ``make fix-proofs``
+   * - D8
+     - The counter's step is not given as an equation, and the wrap sentence
+       is wrong inside a burst of double drops.
+     - Low
+     - The interface gives count(c+1) = count(c) + n(c-2) and the restart
+       after a clear.
+     - Formal proof of the count path
+   * - D9
+     - The cycle of the copy is internal, so the split between intervals
+       cannot be checked at the ports.
+     - Low
+     - The interface gives the bounds seen at the ports.
+     - Bench ``backpressure`` run
+   * - D10
+     - The wording of the decision cycle and two promises of no wait no
+       longer hold in release 1.2. A two-cycle access is possible only with
+       a path from ``apb_penable`` to ``apb_pready`` within about 1 ns.
+     - Low
+     - Wording corrected. The two-cycle access is not taken, since a
+       combinational path through the block would use most of the budgets
+       of both pins.
+     - Bench ``registers`` run, ``apb_pready`` low in the first access cycle
+   * - D11
+     - An access phase held one cycle past ``apb_pready`` is performed
+       again.
+     - Low
+     - Stated as the requester's rule, which AMBA APB already makes.
+     - Assumption of the APB proof
+   * - D12
+     - The description of the release 1.1 defect is broader than its
+       behaviour, since a ``CTRL`` write whose completion comes after a long
+       setup is performed once.
+     - Low
+     - The known defect is described by where its completion falls.
+     - Bench ``registers`` run of release 1.1
+   * - D13
+     - Chain lengths and inversion parity after removing four registers and
+       adding two are not stated.
+     - Low
+     - The runs record lists the chain lengths of release 1.2.
+     - Scan shift simulation on release 1.2
+   * - D14
+     - The frozen table must not hold the removed cells, new nets have no
+       kept guides, and changed clock branches need the slew check.
+     - Low
+     - Removed cells are exceptions of the table, new nets are routed by
+       the incremental global route, and the clock slew script runs on
+       release 1.2.
+     - ``signoff run signoff/pickering_pec_fix.toml``; ``make signoff``
+   * - D15
+     - Document faults: release names not mapped to numbers, the late
+       change's register count given per link as a total, a run-on sentence
+       in the reset table, and the format-error behaviour still unstated.
+     - Low
+     - The first three are corrected. The format-error behaviour stays an
+       open item of the specification.
+     - Reading of the documents

@@ -501,17 +501,42 @@ Each record is one 64-bit beat with ``evt_tlast`` high.
 A line that is not compared (no line number, or ``CHECK_EN`` clear) has flag
 bit 1 set and c = 0. The records of each link keep their order. Records of the
 two links are merged in arrival order, link 0 first when both arrive in one
-cycle. The output queue holds 16 records. A record that finds it full is
-dropped and counted in ``EVT_DROPPED``, so back-pressure on the event stream
-never stalls a link.
+cycle. The output queue holds 16 records, the one on ``evt_tdata`` included.
+A record that finds no free entry is dropped and counted in ``EVT_DROPPED``,
+so back-pressure on the event stream never stalls a link. Free entries are
+counted at the start of the cycle, before a record leaves in it, and link 0
+takes a free entry first. So with 16 records held, both records of a cycle
+are dropped even if the head leaves in that cycle, and with 15 held, link 1's
+is dropped.
+
+Every dropped record is counted, two in one cycle included. With n(c) the
+number of records dropped in ``core_clk`` cycle c, the counter holds
+count(c+1) = count(c) + n(c-2), modulo 2^32, so a record is counted three
+cycles after the one in which it is dropped. A snapshot and clear in cycle s
+are described in "Counters and snapshots". Releases 1.0 and 1.1 count at
+most one record a cycle and leave some out (see the specification, "Known
+defects").
 
 Registers
 ---------
 
 The APB map is 4 KB. Registers are 32 bits wide at word addresses, and
 ``apb_pstrb`` is ignored. An address that is not listed reads as 0 and ignores
-writes. Each access takes at least two ``apb_clk`` cycles (setup and access
-phase) and ``apb_pready`` is high in the last one.
+writes. The block acts on an access only in its access phase, with
+``apb_psel`` and ``apb_penable`` both high, and performs it once. It decides
+the access in the first access-phase cycle in which the APB domain is out of
+reset and, for a write, no update or snapshot is in progress, and raises
+``apb_pready`` in the cycle after. So every access takes at least three
+``apb_clk`` cycles: a setup phase of one cycle or more, and an access phase of
+two cycles or more. ``apb_pready`` is low in every setup phase, however long,
+and in the first cycle of every access phase. The requester must lower
+``apb_penable`` after the cycle in which ``apb_pready`` is high, as AMBA APB
+requires. An access phase held on after it is taken as a new access.
+
+This is the behaviour of release 1.2. Releases 1.0 and 1.1 decide an access
+in its setup phase, take two cycles, and repeat an access whose completion
+falls in a setup phase longer than one cycle (see the specification, "Known
+defects").
 
 Global registers:
 
@@ -749,20 +774,36 @@ The counters run in the ``core_clk`` domain. A write of ``CTRL`` with
 ``SNAPSHOT`` set copies all of them to their registers in one ``core_clk``
 cycle, so the values read afterwards belong to one instant. With ``CLEAR``
 also set, the counters restart from 0 in the cycle after the copy, so no
-event is lost between the two. ``CLEAR`` alone clears without a copy. ``CLEAR`` also clears ``LAST_CW``
-and ``LATENCY``. The write completes when the core has done it, about five
-``apb_clk`` cycles after its setup phase. While it is in progress the bus is
-held, so no counter read can meet a snapshot. A counter register holds its value until the next snapshot.
+event is lost between the two. ``CLEAR`` alone clears without a copy.
+``CLEAR`` also clears ``LAST_CW`` and ``LATENCY``. No register is cleared by
+a read. A counter wraps past 0xFFFFFFFF to 0.
+
+In release 1.2, with the copy and clear in ``core_clk`` cycle s, the
+snapshot of ``EVT_DROPPED`` is count(s), which holds every record dropped up
+to cycle s-3, and the counter restarts as count(s+1) = n(s-2). A record
+dropped in cycle s-2 or later is counted in the next interval, never lost or
+counted twice. Cycle s falls after the first cycle of the ``CTRL`` write's
+access phase and before its ``apb_pready``. So seen from the ports, every
+record dropped three or more ``core_clk`` cycles before that access phase
+starts is in the snapshot, and no record dropped after ``apb_pready`` is.
+Because two records can be counted in one cycle, ``EVT_DROPPED`` can step
+over 0xFFFFFFFF, for example from 0xFFFFFFFF to 1. In releases 1.0 and 1.1 a
+drop can be counted up to 15 cycles late.
+
+The write completes when the core has done it, about five ``apb_clk`` cycles
+after its access phase starts. While it is in progress the bus is held, so
+no counter read can meet a snapshot. A counter register holds its value
+until the next snapshot.
 
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
 
 Configuration registers live in the ``apb_clk`` domain. Each write is sent to
 the core by a handshake, which takes about eight ``apb_clk`` cycles. The write
-itself completes at once. A further write of any register, or a ``CTRL``
+itself completes without waiting for it, in the shortest access. A further write of any register, or a ``CTRL``
 write, that arrives while an update or a snapshot is in progress waits
 (``apb_pready`` low) until it ends. Reads of configuration registers never
-wait. Reads of counter registers wait while a snapshot is in progress.
+wait beyond the shortest access. Reads of counter registers wait while a snapshot is in progress.
 
 Resets
 ------
@@ -781,7 +822,7 @@ of every crossing are held in reset while either reset is asserted.
        The core keeps running on its loaded configuration, and no update or
        snapshot is in progress afterwards. Every update sends all
        registers, so the next write also gives the core the reset values of
-       the registers not written since ``apb_pready`` is low while the
+       the registers not written since. ``apb_pready`` is low while the
        APB domain is in reset
    * - ``core_rst_n`` alone
      - Every link, counter, buffer and stream stops and clears. The APB
@@ -804,6 +845,15 @@ No port accepts a transfer while the logic behind it is in reset:
 ``core_rst_n`` directly, so they fall in the same cycle as the reset, and
 ``apb_pready`` is low while the APB domain is in reset. An access that starts
 in the first cycle after a reset ends is served normally.
+
+An APB transfer under way when ``apb_rst_n`` is asserted is abandoned. A
+requester on the same reset drops ``apb_psel``. A requester that holds its
+access phase through the reset gets it performed after the reset as a new
+access, even if it was performed before. While the core is in reset or has
+not loaded its configuration, a counter access or a ``CTRL`` write completes
+in the shortest access with ``apb_pslverr`` high. This refusal comes before
+any wait for an update in progress, and a ``CTRL`` write that is already
+waiting when ``core_rst_n`` is asserted is refused in the same way.
 
 Requests that meet
 ------------------

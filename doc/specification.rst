@@ -415,7 +415,7 @@ whose header check fails is counted per link as unattributed.
 The counts take the tracker's codeword report in the same cycle as the frozen
 link counters do, so a snapshot holds them and ``REPLAYS_RECEIVED`` from one
 instant. Each link gets nine one-bit increment registers, nine 32-bit counters
-and nine snapshot registers, 585 flip-flops in all. The snapshot registers
+and nine snapshot registers, 585 flip-flops a link and 1,170 in all. The snapshot registers
 share the frozen snapshot clock gate. In the APB block the new words join the
 read multiplexer and the set of counter registers that are refused while the
 core is not ready.
@@ -503,67 +503,216 @@ lines that the patched testbench prints at the end of each run.
 Known defects
 -------------
 
-The frozen RTL has two known defects. Neither touches the links, the
-decoding or the comparison of lines, and the ECO release keeps both. The
-testbench checks the defective behaviour exactly, so a change to it is
-noticed.
+Releases 1.0 (the frozen release) and 1.1 (the ECO release of the late
+change) have two known defects. Neither touches the links, the
+decoding or the comparison of lines. Release 1.2 fixes both (see "Defect
+ECO"). The testbenches of releases 1.0 and 1.1 check the defective behaviour
+exactly, so a change to it is noticed.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 32 27 27
 
    * - Defect
-     - Effect
+     - Effect in releases 1.0 and 1.1
      - Seen by
-     - Plan
+     - Release 1.2
    * - ``EVT_DROPPED`` undercount
      - In every cycle in which both links drop an event record while 15
        earlier drops still wait to be counted, one record is left out of
        ``EVT_DROPPED``
      - Software that reads ``EVT_DROPPED`` while both links give records in
        nearly every cycle and ``evt_tready`` is held low
-     - Fixed in a later revision. Until then, software takes the number of
-       dropped records from the link counters
+     - Every dropped record is counted
    * - APB phases taken without ``apb_penable``
-     - A setup phase longer than one cycle raises ``apb_pready`` in the setup
-       phase and performs the access again
+     - An access whose completion falls in a setup phase longer than one
+       cycle raises ``apb_pready`` there and is performed again
      - Only a requester that breaks AMBA APB. Every compliant requester is
        served correctly
-     - Fixed in a later revision. Until then, the block must be driven by a
-       compliant APB bridge
+     - The completer acts only in the access phase
 
-The event queue reports its drops as a pulse of one record per cycle. When
-both links drop a record in one cycle, the second waits in a 4-bit backlog,
-and the backlog stops at 15. It shrinks by one in each cycle in which no
-record is dropped, so it fills only when both links give records in nearly
-every cycle for more than 15 cycles. Ordinary frames give a record every few
-tens of cycles and never fill it. A payload of short packets, such as a run of
-frame ends, does. The bench's ``test=backpressure`` run forges one such packet
-of 55 frame ends on both links in the same cycle while the queue is full.
-``EVT_DROPPED`` then reads 112 where 152 records were dropped, 40 short, one
-for each burst cycle after the 15th (``signoff run signoff/pickering_pec.toml
---only lock,design,bench,coverage``, ``FIGURE evt_dropped_undercount``). A
-drop can also be counted up to 15 cycles late, so a snapshot taken during such
-a burst puts it in the next interval. The link counters ``LINES_CHECKED``,
-``FRAMES``, ``FORMAT_ERRORS`` and ``LOST`` count every record whether or not
-it is dropped. To get the exact number of dropped records, take their sum over
-both links after the event stream has drained, and subtract the records that
-you received.
+The event queue of releases 1.0 and 1.1 reports its drops as a pulse of one
+record per cycle. When both links drop a record in one cycle, the second
+waits in a 4-bit backlog, and the backlog stops at 15. It shrinks by one in
+each cycle in which no record is dropped, so it fills only when both links
+give records in nearly every cycle for more than 15 cycles. Ordinary frames
+give a record every few tens of cycles and never fill it. A payload of short
+packets, such as a run of frame ends, does. The bench's ``test=backpressure``
+run forges one such packet of 55 frame ends on both links in the same cycle
+while the queue is full. ``EVT_DROPPED`` then reads 112 where 152 records
+were dropped, 40 short, one for each burst cycle after the 15th (``signoff
+run signoff/pickering_pec.toml --only lock,design,bench,coverage``, ``FIGURE
+evt_dropped_undercount``). A drop can also be counted up to 15 cycles late,
+so a snapshot taken during such a burst puts it in the next interval. The
+link counters ``LINES_CHECKED``, ``FRAMES``, ``FORMAT_ERRORS`` and ``LOST``
+count every record whether or not it is dropped. To get the exact number of
+dropped records from these releases, take their sum over both links after
+the event stream has drained, and subtract the records that you received.
 
-The APB completer decides each access from ``apb_psel`` and its own
-``apb_pready`` and never reads ``apb_penable``. A compliant requester gives a
-setup phase of exactly one cycle, so the decision always falls in it. The
-``test=registers`` run drives the pins with back-to-back transfers that hold
-``apb_psel`` high, wait states behind a configuration update and a snapshot,
-and idle cycles in which the other pins change, and each completes as the
-interface document states. With a setup phase of three cycles, ``apb_pready``
-is high in the second, and a read is performed twice. A configuration write
-with a two-cycle setup waits for its own update and then sends a second one.
-Read data and register values stay correct, but an access with side effects,
-such as a ``CTRL`` write, can be repeated.
+The APB completer of releases 1.0 and 1.1 decides each access from
+``apb_psel`` and its own ``apb_pready`` and never reads ``apb_penable``. A
+compliant requester gives a setup phase of exactly one cycle, so the decision
+always falls in it. The ``test=registers`` run drives the pins with
+back-to-back transfers that hold ``apb_psel`` high, wait states behind a
+configuration update and a snapshot, and idle cycles in which the other pins
+change, and each completes as the interface document states. With a setup
+phase of three cycles, ``apb_pready`` is high in the second, and a read is
+performed twice. A configuration write with a two-cycle setup waits for its
+own update and then sends a second one. Read data and register values stay
+correct, but an access with side effects, such as a ``CTRL`` write, can be
+repeated.
 
 One behaviour is left open by the interface document. After a format error
 that falls before a link packet's first-header offset, the RTL resumes at that
 offset in the same packet, while the testbench's lane model skips the rest of
 the packet. No run of the testbench reaches this case. The interface document
 will state the RTL's behaviour, and the model will follow it.
+
+Defect ECO (release 1.2)
+------------------------
+
+Release 1.2 fixes both known defects by a functional ECO on the routed
+database of release 1.1, the database that the chip holds. Outline, pins and
+macro placement stay, as for the late change. Releases 1.0 and 1.1 stay
+buildable from the same checkout and keep their sign-off.
+
+Fixed behaviour
+~~~~~~~~~~~~~~~
+
+``EVT_DROPPED`` counts every dropped record exactly. The event queue reports
+the number of records dropped in each cycle (0 to ``LINKS``) as a 2-bit
+count, and the counter adds it whole, so there is no backlog and no record
+waits. A record is counted three ``core_clk`` cycles after the cycle in which
+it is dropped. A snapshot therefore holds every record dropped up to the
+third cycle before it, and with ``CLEAR`` the counter restarts from the
+records dropped two cycles before the copy, so a drop in the cycle of a
+snapshot or a clear, or in the two cycles before it, is counted once, in the
+next interval. Like every counter, the register is 32 bits wide and wraps,
+and since it can add two in a cycle it can step over 0xFFFFFFFF, for example
+to 1. The interface document gives the counter's equation.
+
+The APB completer acts only in the access phase, with ``apb_psel`` and
+``apb_penable`` both high. It decides the access in the first access-phase
+cycle in which it can, and raises ``apb_pready`` in the cycle after, so every access takes
+at least three ``apb_clk`` cycles, one more than in releases 1.0 and 1.1.
+``apb_pready`` stays low through a setup phase of any length, and each access
+is performed once. Writes, ``CTRL`` commands and the error response are
+decided in the access phase alone. ``apb_prdata`` is loaded in every cycle of
+a selected transfer until it completes, in the setup phase too, as in
+releases 1.0 and 1.1. No register has a side effect on read, so this is
+harmless, and it leaves the read multiplexer as it is. Counters are cleared
+only by a ``CTRL`` write with ``CLEAR``, never by a read.
+
+Registers and gates that change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Registers
+     - Count
+     - Change
+   * - ``u_reassembler.u_events.drop_backlog``
+     - 4 removed
+     - The backlog and its gates are taken out
+   * - ``u_reassembler.stat_evt_dropped``
+     - 1 changed
+     - Bit 0 of the count of records dropped in the cycle
+   * - ``u_reassembler.stat_evt_dropped_upper``
+     - 1 new
+     - Bit 1 of that count
+   * - ``u_regs.u_counters.dropped_upper``
+     - 1 new
+     - Bit 1 of the registered count, beside ``global_increment[0]``
+   * - ``u_regs.u_counters.global_count[0]``
+     - 32 changed
+     - ``EVT_DROPPED`` adds the 2-bit count
+   * - ``u_regs.u_apb.pready_q``, ``command_wait``, ``u_regs.apb_pslverr``
+     - 3 changed
+     - Completion, command start and error response in the access phase
+   * - ``u_regs.u_update.request``, ``command_load``, ``command_snapshot``,
+       ``command_clear``
+     - 4 changed
+     - Configuration updates and commands issued in the access phase
+   * - Clock gates of the 12 link configuration words and of ``SCRATCH``
+     - 13 changed
+     - Write enables in the access phase
+
+The read data registers ``apb_prdata`` and the read multiplexer keep their
+gates. The input ``apb_penable``, which reached no cell in releases 1.0 and
+1.1, now drives the completer's decision. It has the budget of the other APB
+inputs.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO is all-layer. The base database holds no spare cells, so the new
+registers and gates are added and placed beside the logic that they change,
+and every signal net is routed again along its kept guides. It reuses the
+late change's scripts with release 1.1's routed database, release 1.1's
+logical netlist and the patch as inputs.
+
+#. The fix's patches in ``eco/fix/`` are applied on top of the late change's
+   patches to a copy of the sources, which is synthesized with the frozen
+   flow's own script.
+#. ``flow/eco_cones.tcl`` takes the fan-in cone of each new register, of
+   each register and clock gate listed in ``eco/fix/changed_registers.txt``,
+   back to registers, ports and macros, against release 1.1's logical
+   netlist. The registers that the fix removes are listed in
+   ``eco/fix/removed_registers.txt``, and the step fails if any other
+   register of release 1.1 is missing.
+#. ``flow/eco.tcl`` copies the cones into release 1.1's routed database,
+   moves the changed registers and clock gates onto their new cones, removes
+   the listed registers and sweeps the gates that then drive nothing. The
+   clock tree step split large gates into copies that share one enable net
+   (``u_icg``, ``u_icg_1`` and so on), so every gate on a changed gate's old
+   enable net moves with it, and the stage fails if a clock gate is left on
+   such a net. No cell of release 1.1 moves, and from then on none is
+   resized or removed.
+#. A new register that belongs to no link is placed at the middle of the
+   cells that it connects to. The copied gates are spread by the global
+   placer with every other cell held.
+#. Each group of new registers is clocked by a copy of the nearest leaf
+   buffer of the ungated ``core_clk`` tree, hung on that leaf buffer's input
+   net and placed among the group's registers. Its scan enable comes from a buffer of its own, fed by the
+   buffer behind the ``scan_en`` port.
+#. A removed register leaves its chain, its predecessor's output joined to
+   its successor's scan input. The new registers join only ``core_clk``
+   chains, stitched just ahead of a chain's last register of release 1.1,
+   which keeps driving the scan output. The runs record lists the chain
+   lengths of release 1.2.
+#. Repair, the post-route fix and its second round run as for the late
+   change, and every signal net is routed along its kept guides.
+
+The hand-off views are written by the frozen design's own targets. The
+reference of the equivalence check is release 1.1's logical netlist with the
+same patch applied by ``flow/eco_netlist.tcl``.
+
+``signoff/pickering_pec_fix.toml`` signs off release 1.2 to the frozen
+design's limits, with a ``[frozen]`` table that starts from release 1.1's
+routed database and holds its ports, pins, pin order, outline and placement.
+The cells that the fix removes from release 1.1, registers and swept gates,
+are listed as exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Dropped records left out of ``EVT_DROPPED``, or counted twice, in
+       every run
+     - 0
+     - ``bench_max_evt_dropped_undercount``,
+       ``bench_min_evt_dropped_undercount``
+   * - Accesses performed more than once, in every run
+     - 0
+     - ``bench_max_apb_repeated_accesses``
+   * - The late change's count targets
+     - as for release 1.1
+     - as for release 1.1
+   * - Every frozen limit
+     - as the frozen design
+     - ``signoff run signoff/pickering_pec_fix.toml``
