@@ -16,7 +16,7 @@ SHELL := /bin/bash
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: eco-tree eco-synth eco eco-logical eco-views eco-frozen feed-points ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit mutant-proofs signoff FORCE
+.PHONY: feed-points ci picture synth floorplan pdn place cts route views ci-flow check-constraints check-floorplan early faults model unit mutant-proofs signoff FORCE
 
 # Stage inputs, stamped by content
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON)
@@ -138,6 +138,12 @@ unit:
 mutant-proofs:
 	scripts/mutant_proofs.sh build/mutant_proofs
 
+# Proofs of release 1.2's drop count and APB completer
+# The 32-bit count's full value is out of reach in simulation.
+.PHONY: fix-proofs
+fix-proofs: fix-tree
+	scripts/fix_proofs.sh $(FIX_TREE)/rtl build/fix_proofs
+
 # Sign-off: the command on the whole design, then the project's own scripts
 FINAL := $(BUILD)/route/final.odb
 SCAN_CHAINS := $(FINISH)/scan_chains.tsv
@@ -147,18 +153,19 @@ OWN_CHECKS := signoff-scan-shift signoff-reset-x signoff-slvt signoff-utilizatio
 
 .PHONY: own-signoff signoff-faults signoff-count-placement $(OWN_CHECKS)
 
-# SIGNOFF_FLAGS passes options to both runs, --record or --release
+# SIGNOFF_FLAGS passes options to every run, --record or --release
 # The command writes the record only in a run of its own, and a release run
 # compares its figures with that record.
-# The frozen layout's sign-off runs while the ECO is built, each with its own
-# share of the cores.
+# Each level is built on the routed database of the one before, so with two
+# jobs a level's sign-off runs while the next level is built. A sign-off run
+# and one detailed route (about 18 GB at 8 threads) then share the memory.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff-frozen signoff-eco
+.PHONY: signoff-frozen signoff-eco signoff-fix
 
 signoff:
-	$(MAKE) -k -j2 signoff-frozen signoff-eco
+	$(MAKE) -k -j2 signoff-frozen signoff-eco signoff-fix
 
 signoff-frozen: views
 	$(MAKE) signoff-layout
@@ -166,6 +173,10 @@ signoff-frozen: views
 signoff-eco: eco-views
 	$(MAKE) signoff-layout DESIGN_CONFIG=$(DESIGN)_eco FINAL=$(ECO_FINAL) SCAN_CHAINS=$(ECO_BUILD)/finish/scan_chains.tsv \
 	  CHECKS=$(ECO_DIR)/checks EXTRA_CHECKS=signoff-count-placement
+
+signoff-fix: fix-views
+	$(MAKE) signoff-layout DESIGN_CONFIG=$(DESIGN)_fix FINAL=$(FIX_FINAL) SCAN_CHAINS=$(FIX_BUILD)/finish/scan_chains.tsv \
+	  CHECKS=$(FIX_DIR)/checks EXTRA_CHECKS=signoff-count-placement
 
 # Run the command on one layout, and its own scripts beside it
 # The clock script reads the parasitics that the command extracts, so it
@@ -220,84 +231,130 @@ check-model-timing:
 signoff-faults:
 	tests/faults/signoff/run.sh
 
-# Late change, as an ECO on the frozen routed database
-# The patches in eco/ are applied to a copy of the sources, whose netlist
-# gives the changed logic. The frozen build stays as it is.
-ECO_DIR := build/$(DESIGN)_eco
-ECO_TREE := $(ECO_DIR)/tree
-ECO_BUILD := $(ECO_TREE)/build/$(DESIGN)
-ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_FINAL := $(ECO_BUILD)/route/final.odb
-ECO_TREE_INPUTS := $(sort $(wildcard eco/*.patch)) scripts/eco_tree.sh design.json \
-  $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v tests/cases/* model/pec_model/*.py constraints/*.sdc))
-
-$(ECO_DIR)/tree.sha: FORCE
-	@scripts/stamp.sh $@ $(ECO_TREE_INPUTS)
-
-eco-tree: $(ECO_TREE)/design.rebased.json
-eco-synth: $(ECO_NETLIST)
-eco: $(ECO_FINAL)
-
-$(ECO_TREE)/design.rebased.json: $(ECO_DIR)/tree.sha
-	scripts/eco_tree.sh $(ECO_TREE)
-
-# Stamp the patched RTL, so that a change of the bench alone keeps the netlist
-$(ECO_DIR)/rtl.sha: $(ECO_TREE)/design.rebased.json FORCE
-	@scripts/stamp.sh $@ $$(ls $(ECO_TREE)/rtl/*.sv) flow/synth.tcl $(FLOW_COMMON)
-
-$(ECO_NETLIST): $(ECO_DIR)/rtl.sha $(BUILD)/synth/$(DESIGN).v
-	mkdir -p $(@D)
-	cd $(ECO_TREE) && yosys -q -c flow/synth.tcl -l build/$(DESIGN)/synth/synth.log
-
-$(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(BUILD)/synth/$(DESIGN).v flow/eco_cones.tcl eco/changed_registers.txt
-	ECO_NETLIST=$(ECO_NETLIST) FROZEN_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_CHANGED=eco/changed_registers.txt \
-	  ECO_PATCH=$@ $(OPENROAD) flow/eco_cones.tcl | tee $(ECO_DIR)/cones.log
-
-# The ECO's stages, stamped by content as the frozen stages are
+# Functional ECOs on a routed database
+# A level applies its patch folders in turn to a copy of the sources, whose
+# netlist gives the changed logic, and is built on the routed database and
+# logical netlist of its base, which stay as they are.
+# $(call eco_level,LEVEL,PREFIX) reads PREFIX_DIR, PREFIX_PATCH_DIRS,
+# PREFIX_CHANGED_REGISTERS, PREFIX_REMOVED_REGISTERS, PREFIX_BASE_DB,
+# PREFIX_BASE_NETLIST and PREFIX_FROZEN_REASON.
 ECO_ROUTE_INPUTS := flow/eco.tcl flow/eco_patch.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/scan.tcl $(FLOW_COMMON)
 ECO_FIX_INPUTS := flow/eco_fix.tcl flow/eco_route.tcl $(FLOW_COMMON)
 ECO_LOGICAL_INPUTS := flow/eco_netlist.tcl flow/eco_patch.tcl $(FLOW_COMMON)
-ECO_ROUTED := $(ECO_BUILD)/route/eco_routed.odb
-ECO_LOGICAL := $(ECO_DIR)/logical/$(DESIGN).v
+TREE_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v tests/cases/* model/pec_model/*.py constraints/*.sdc))
 
-$(ECO_DIR)/%.sha: FORCE
-	@scripts/stamp.sh $@ $($(shell echo $* | tr a-z- A-Z_)_INPUTS)
+define eco_level
+$(2)_TREE := $$($(2)_DIR)/tree
+$(2)_BUILD := $$($(2)_TREE)/build/$(DESIGN)
+$(2)_NETLIST := $$($(2)_BUILD)/synth/$(DESIGN).v
+$(2)_ROUTED := $$($(2)_BUILD)/route/eco_routed.odb
+$(2)_FINAL := $$($(2)_BUILD)/route/final.odb
+$(2)_LOGICAL := $$($(2)_DIR)/logical/$(DESIGN).v
+$(2)_PATCHES := $$(foreach folder,$$($(2)_PATCH_DIRS),$$(sort $$(wildcard $$(folder)/*.patch)))
+$(2)_TREE_INPUTS := $$($(2)_PATCHES) scripts/eco_tree.sh design.json $$(TREE_SOURCES)
+$(2)_CONES_INPUTS := flow/eco_cones.tcl $$($(2)_CHANGED_REGISTERS) $$($(2)_REMOVED_REGISTERS)
 
-$(ECO_ROUTED): $(ECO_DIR)/patch.tcl $(FINAL) $(ECO_DIR)/eco_route.sha
-	mkdir -p $(@D)
-	FROZEN_DB=$(FINAL) ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_OUT=$(ECO_BUILD) \
-	  $(OPENROAD) flow/eco.tcl | tee $(ECO_DIR)/eco.log
+.PHONY: $(1)-tree $(1)-synth $(1) $(1)-logical $(1)-views $(1)-frozen
+
+# Stage stamps of the level
+$$($(2)_DIR)/tree.sha: FORCE
+	@scripts/stamp.sh $$@ $$($(2)_TREE_INPUTS)
+
+$$($(2)_DIR)/cones.sha: FORCE
+	@scripts/stamp.sh $$@ $$($(2)_CONES_INPUTS)
+
+$$($(2)_DIR)/%.sha: FORCE
+	@scripts/stamp.sh $$@ $$($$(shell echo $$* | tr a-z- A-Z_)_INPUTS)
+
+# Every use of the tree goes through $(1)-tree, which points the tree's flow
+# and scripts at this checkout, because a build folder may come from another
+# clone.
+$(1)-tree: $$($(2)_TREE)/design.rebased.json
+	@scripts/eco_tree.sh --links $$($(2)_TREE)
+
+$(1)-synth: $$($(2)_NETLIST)
+$(1): $$($(2)_FINAL)
+
+$$($(2)_TREE)/design.rebased.json: $$($(2)_DIR)/tree.sha
+	scripts/eco_tree.sh $$($(2)_TREE) $$($(2)_PATCH_DIRS)
+
+# Stamp the patched RTL, so that a change of the bench alone keeps the netlist
+$$($(2)_DIR)/rtl.sha: $$($(2)_TREE)/design.rebased.json FORCE
+	@scripts/stamp.sh $$@ $$$$(ls $$($(2)_TREE)/rtl/*.sv) flow/synth.tcl $$(FLOW_COMMON)
+
+$$($(2)_NETLIST): $$($(2)_DIR)/rtl.sha $$(BUILD)/synth/$$(DESIGN).v | $(1)-tree
+	mkdir -p $$(@D)
+	cd $$($(2)_TREE) && yosys -q -c flow/synth.tcl -l build/$$(DESIGN)/synth/synth.log
+
+# Cones of the new and changed registers against the base's logical netlist
+$$($(2)_DIR)/patch.tcl: $$($(2)_NETLIST) $$($(2)_BASE_NETLIST) $$($(2)_DIR)/cones.sha
+	ECO_NETLIST=$$($(2)_NETLIST) FROZEN_NETLIST=$$($(2)_BASE_NETLIST) ECO_CHANGED=$$($(2)_CHANGED_REGISTERS) \
+	  ECO_REMOVED=$$($(2)_REMOVED_REGISTERS) ECO_PATCH=$$@ $$(OPENROAD) flow/eco_cones.tcl | tee $$($(2)_DIR)/cones.log
+
+# ECO on the base's routed database
+$$($(2)_ROUTED): $$($(2)_DIR)/patch.tcl $$($(2)_BASE_DB) $$($(2)_DIR)/eco_route.sha
+	mkdir -p $$(@D)
+	FROZEN_DB=$$($(2)_BASE_DB) ECO_PATCH=$$($(2)_DIR)/patch.tcl ECO_OUT=$$($(2)_BUILD) ECO_LEVEL=$(1) \
+	  $$(OPENROAD) flow/eco.tcl | tee $$($(2)_DIR)/eco.log
 
 # Post-route fix on the extracted ECO database
-$(ECO_FINAL): $(ECO_ROUTED) $(ECO_DIR)/eco_fix.sha
-	FROZEN_DB=$(FINAL) ECO_OUT=$(ECO_BUILD) $(OPENROAD) flow/eco_fix.tcl | tee $(ECO_DIR)/eco_fix.log
+$$($(2)_FINAL): $$($(2)_ROUTED) $$($(2)_DIR)/eco_fix.sha
+	FROZEN_DB=$$($(2)_BASE_DB) ECO_OUT=$$($(2)_BUILD) ECO_LEVEL=$(1) $$(OPENROAD) flow/eco_fix.tcl | tee $$($(2)_DIR)/eco_fix.log
 
-# Reference netlist of the ECO: the frozen netlist with the patch applied
-eco-logical: $(ECO_LOGICAL)
+# Reference netlist of the level: the base's logical netlist with the patch applied
+$(1)-logical: $$($(2)_LOGICAL)
 
-$(ECO_LOGICAL): $(ECO_DIR)/patch.tcl $(BUILD)/synth/$(DESIGN).v $(ECO_DIR)/eco_logical.sha
-	mkdir -p $(@D)
-	ECO_PATCH=$(ECO_DIR)/patch.tcl FROZEN_NETLIST=$(BUILD)/synth/$(DESIGN).v ECO_LOGICAL_NETLIST=$@ \
-	  $(OPENROAD) flow/eco_netlist.tcl | tee $(ECO_DIR)/logical.log
+$$($(2)_LOGICAL): $$($(2)_DIR)/patch.tcl $$($(2)_BASE_NETLIST) $$($(2)_DIR)/eco_logical.sha
+	mkdir -p $$(@D)
+	ECO_PATCH=$$($(2)_DIR)/patch.tcl FROZEN_NETLIST=$$($(2)_BASE_NETLIST) ECO_LOGICAL_NETLIST=$$@ \
+	  $$(OPENROAD) flow/eco_netlist.tcl | tee $$($(2)_DIR)/logical.log
 
-# Hand-off views of the ECO database, by the frozen design's own targets
-# The tree's flow stages before routing do not exist, so its routed database
-# is taken as given (-o), and its views are written anew whenever the ECO
-# database is newer than they are.
-eco-views: $(ECO_BUILD)/finish/views.done $(ECO_LOGICAL)
+# Hand-off views of the level, by the frozen design's own targets in the tree
+# The tree has no flow stages before routing, so its routed database is taken
+# as given (-o), and the views are cleared once when that database is newer
+# than they are. The tree's make then runs every time, since it redoes a view
+# whose scripts or stage inputs changed, which this rule can't see.
+$(1)-views: $$($(2)_BUILD)/finish/views.done $$($(2)_LOGICAL)
 
-$(ECO_BUILD)/finish/views.done: $(ECO_FINAL)
-	rm -rf $(ECO_BUILD)/finish
-	$(MAKE) -C $(ECO_TREE) -f $(CURDIR)/Makefile -o build/$(DESIGN)/route/final.odb views
-	touch $@
+$$($(2)_BUILD)/finish/views.done: $$($(2)_FINAL) FORCE | $(1)-tree
+	if [ $$($(2)_FINAL) -nt $$@ ]; then rm -rf $$(@D); mkdir -p $$(@D); touch $$@; fi
+	$$(MAKE) -C $$($(2)_TREE) -f $$(CURDIR)/Makefile -o build/$$(DESIGN)/route/final.odb views
+	touch $$@
 
-# Small picture of the ECO's routed layout for the README, committed
-picture: $(ECO_BUILD)/finish/views.done
-	cp $(ECO_BUILD)/finish/layout_small.png doc/images/layout.png
+# Frozen table of the level's sign-off configuration, committed
+$(1)-frozen: $$($(2)_FINAL)
+	scripts/eco_frozen.sh $$($(2)_BUILD)/route/removed_cells.txt signoff/$$(DESIGN)_$(1).frozen.toml \
+	  $$($(2)_BASE_DB) '$$($(2)_FROZEN_REASON)'
+endef
 
-# Frozen table of the ECO's sign-off configuration, committed
-eco-frozen: $(ECO_FINAL)
-	scripts/eco_frozen.sh $(ECO_BUILD)/route/removed_cells.txt signoff/$(DESIGN)_eco.frozen.toml
+# Late change, as an ECO on the frozen routed database
+ECO_DIR := build/$(DESIGN)_eco
+ECO_PATCH_DIRS := eco
+ECO_CHANGED_REGISTERS := eco/changed_registers.txt
+ECO_REMOVED_REGISTERS :=
+ECO_BASE_DB := $(BUILD)/route/final.odb
+ECO_BASE_NETLIST := $(BUILD)/synth/$(DESIGN).v
+ECO_FROZEN_REASON := the late change goes in as an ECO on the frozen routed database; outline, pins and macro placement \
+  stay, and no frozen cell moves. The ECO removes the frozen gates that drove only the changed registers
+$(eval $(call eco_level,eco,ECO))
+
+# Defect ECO of release 1.2, on the late change's routed database
+# Its patches go on top of the late change's.
+FIX_DIR := build/$(DESIGN)_fix
+FIX_PATCH_DIRS := eco eco/fix
+FIX_CHANGED_REGISTERS := eco/fix/changed_registers.txt
+FIX_REMOVED_REGISTERS := eco/fix/removed_registers.txt
+FIX_BASE_DB := $(ECO_FINAL)
+FIX_BASE_NETLIST := $(ECO_LOGICAL)
+FIX_FROZEN_REASON := the defect fix goes in as an ECO on the routed database of release 1.1; outline, pins and macro \
+  placement stay, and no cell of release 1.1 moves. The ECO removes the drop backlog registers of the event queue and \
+  the gates that then drive nothing
+$(eval $(call eco_level,fix,FIX))
+
+# Small picture of the newest release's routed layout for the README, committed
+# It is drawn from the views of release 1.2, the defect ECO.
+picture: $(FIX_BUILD)/finish/views.done
+	cp $(FIX_BUILD)/finish/layout_small.png doc/images/layout.png
 
 # Clock paths of the ECO's registers against the frozen ones at SS
 .PHONY: eco-clock-paths

@@ -272,8 +272,8 @@ for ``apb_psel``).
      - Medium
      - Every gate on a changed gate's old enable net moves with it, and the
        ECO stage fails if a clock gate is left on such a net.
-     - ECO stage check; bench ``registers`` run with data that changes
-       during a long setup
+     - ECO stage check; bench ``registers`` run, a write in the early
+       cycles of a long setup that becomes a read of the same register
    * - D5
      - A register missing from the list of changed registers keeps its
        release 1.1 cone in the layout and in the logical netlist alike.
@@ -296,7 +296,10 @@ for ``apb_psel``).
      - The undercount is bounded from both sides, the bench reports how
        often double drops and long setups occur, and a formal proof covers
        the count path from any start value, the full count included.
-     - Goals of ``signoff/pickering_pec_fix.toml``; ``make fix-proofs``
+     - Goals ``bench_min_evt_dropped_undercount``,
+       ``bench_max_evt_double_drop_cycles`` and
+       ``bench_max_apb_long_setup_accesses`` of
+       ``signoff/pickering_pec_fix.toml``; ``make fix-proofs``
    * - D8
      - The counter's step is not given as an equation, and the wrap sentence
        is wrong inside a burst of double drops.

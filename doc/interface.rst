@@ -799,8 +799,11 @@ Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
 
 Configuration registers live in the ``apb_clk`` domain. Each write is sent to
-the core by a handshake, which takes about eight ``apb_clk`` cycles. The write
-itself completes without waiting for it, in the shortest access. A further write of any register, or a ``CTRL``
+the core by a handshake through two-stage synchronizers each way, which
+keeps ``BUSY`` set for two or three ``apb_clk`` cycles after the write is
+decided. The write itself completes without waiting for it, in the shortest
+access. In release 1.2 the shortest access outlasts the handshake, so a
+write that follows a write with no idle cycle between them rarely waits. A further write of any register, or a ``CTRL``
 write, that arrives while an update or a snapshot is in progress waits
 (``apb_pready`` low) until it ends. Reads of configuration registers never
 wait beyond the shortest access. Reads of counter registers wait while a snapshot is in progress.

@@ -603,6 +603,13 @@ releases 1.0 and 1.1. No register has a side effect on read, so this is
 harmless, and it leaves the read multiplexer as it is. Counters are cleared
 only by a ``CTRL`` write with ``CLEAR``, never by a read.
 
+The bench's ``test=backpressure`` run on release 1.2 forges the same burst
+and checks that ``EVT_DROPPED`` equals every record dropped. Its register
+accesses take a cycle longer, which moves the burst against the full queue,
+so 166 records are dropped there, and all 166 are counted (``FIGURE
+evt_dropped_undercount 0``). A snapshot with ``CLEAR`` falls inside the
+burst, and its two readings add up to the records dropped.
+
 Registers and gates that change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -710,6 +717,12 @@ are listed as exceptions.
    * - Accesses performed more than once, in every run
      - 0
      - ``bench_max_apb_repeated_accesses``
+   * - Some run drops two records a cycle for longer than the old backlog
+     - at least 16 such cycles
+     - ``bench_max_evt_double_drop_cycles``
+   * - Some run gives setup phases of two to four cycles
+     - at least 4 such accesses
+     - ``bench_max_apb_long_setup_accesses``
    * - The late change's count targets
      - as for release 1.1
      - as for release 1.1

@@ -68,16 +68,22 @@ signoff_step() {
 rm -f build/ci/*.status
 step model python3 -m unittest discover -s model/tests
 step eco-tree make eco-tree
+step fix-tree make fix-tree
 background function signoff_step build/ci/function.verdict.log signoff/pickering_pec.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 background eco-function signoff_step build/ci/eco_function.verdict.log signoff/pickering_pec_eco.toml \
   --only design,bench --out build/signoff/ci-eco-function
+background fix-function signoff_step build/ci/fix_function.verdict.log signoff/pickering_pec_fix.toml \
+  --only design,bench --out build/signoff/ci-fix-function
 background mutant-proofs make mutant-proofs
+background fix-proofs make fix-proofs
 step flow make ci-flow
 wait
 collect function
 collect eco-function
+collect fix-function
 collect mutant-proofs
+collect fix-proofs
 step faults make faults
 
 echo "ci: failed steps: ${failures[*]:-none}"

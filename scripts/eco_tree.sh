@@ -1,29 +1,68 @@
 #!/bin/bash
-# Source tree of the ECO release
+# Source tree of an ECO level
 
-# Copy the frozen sources and apply the ECO's patches in name order. The
-# copy's design description is then rebased onto the tree, so that signoff,
-# run from the project's root, reads the patched RTL and bench.
+# Copy the frozen sources and apply the patches of each folder in the order
+# given, each folder's in name order. The copy's design description is then
+# rebased onto the tree, so that signoff, run from the project's root, reads
+# the patched RTL and bench.
 set -euo pipefail
-tree=${1:?usage: eco_tree.sh TREE}
+usage="usage: eco_tree.sh TREE PATCH_FOLDER... | eco_tree.sh --links TREE"
 root=$(pwd)
+
+# Point the tree's flow and scripts at this checkout
+# A link is replaced by a rename, so that a tool running in the tree never
+# finds it missing.
+link_checkout() {
+  local tree=$1 name
+  for name in flow scripts; do
+    if [ "$(readlink "$tree/$name")" != "$root/$name" ]; then
+      ln -sfn "$root/$name" "$tree/$name.link"
+      mv -T "$tree/$name.link" "$tree/$name"
+      echo "eco_tree: $tree/$name points to $root/$name"
+    fi
+  done
+}
+
+if [ "${1:-}" = "--links" ]; then
+  tree=${2:?$usage}
+  if [ ! -f "$tree/design.rebased.json" ]; then
+    echo "eco_tree: $tree is not built" >&2
+    exit 1
+  fi
+  link_checkout "$tree"
+  exit 0
+fi
+tree=${1:?$usage}
+shift
+if [ $# -eq 0 ]; then
+  echo "$usage" >&2
+  exit 1
+fi
+
+# Collect the patches, failing on a folder without any
+shopt -s nullglob
+export LC_COLLATE=C
+patches=()
+for folder in "$@"; do
+  found=("${folder%/}"/*.patch)
+  if [ ${#found[@]} -eq 0 ]; then
+    echo "eco_tree: no patch in $folder" >&2
+    exit 1
+  fi
+  patches+=("${found[@]}")
+done
 
 # Replace the sources and keep the tree's build, whose stages are stamped by
 # the content of their own inputs
+# The copies keep their dates, so that the tree's views are not redone only
+# because the tree was copied again.
 echo "eco_tree: building $tree"
 mkdir -p "$tree"
 rm -rf "$tree"/{rtl,tb,tests,model,constraints,design.json,design.rebased.json,flow,scripts}
-cp -r rtl tb tests model constraints design.json "$tree"/
-ln -s "$root/flow" "$tree/flow"
-ln -s "$root/scripts" "$tree/scripts"
+cp -r --preserve=timestamps rtl tb tests model constraints design.json "$tree"/
+link_checkout "$tree"
 
 # Apply each patch, failing on any hunk that does not apply cleanly
-shopt -s nullglob
-patches=(eco/*.patch)
-if [ ${#patches[@]} -eq 0 ]; then
-  echo "eco_tree: no patch in eco/" >&2
-  exit 1
-fi
 for patch in "${patches[@]}"; do
   echo "eco_tree: applying $patch"
   patch -d "$tree" -p1 --forward --batch --no-backup-if-mismatch -F0 < "$patch"
