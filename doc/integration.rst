@@ -297,10 +297,10 @@ Timing models
 
 Each corner has two Liberty models of the cell ``pickering_pec``, a late one
 for the chip's latest paths and an early one for its earliest paths. Both are
-written in one session of their own corner, from the functional constraints
-without their port drivers. Read both models of a corner into the same
-analysis, the late one as the maximum library and the early one as the
-minimum library (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``).
+written in one session of their own corner from the functional constraints.
+Read both models of a corner into the same analysis, the late one as the
+maximum library and the early one as the minimum library (in OpenSTA,
+``read_liberty -max`` and ``read_liberty -min``).
 
 .. list-table::
    :header-rows: 1
@@ -321,14 +321,25 @@ minimum library (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``).
 The block signs off setup at SS and hold at SS and FF. The TT models are
 given for the chip's own analyses.
 
+The models assume the drivers and loads of the port table above, and a BUFx2
+at each clock, reset and test pin. Your analysis times your own driver into the model's pin capacitance, so the
+models leave out the delay of the assumed driver into that capacitance. They
+keep the edge that it gives at the pin, because that edge sets the delay of
+the first cells behind the pin. ``apb_clk`` has 14.5 fF behind its pin, the
+wire from the south edge to the root buffer, where a BUFx2 gives a 119 ps
+edge at SS and makes the APB clock tree 21 ps slower than an ideal edge
+would. With a faster edge at a clock pin, the block's insertion delay is
+shorter than the models give.
+
 The two models of a corner have the same pins, arcs, setup and hold checks,
 transition tables and load indexes. They differ only in the delay tables of
 the clock to output arcs and of the arcs from ``core_rst_n`` to
-``ref_tready``, ``evt_tvalid`` and ``phy_ul_tx_valid``. The late model holds
-the latest arrival at each output. In the early model each of these tables
-is moved down to the earliest arrival at the pin's own load and keeps its
-slope over the load index. The transition tables are shared, because the
-earliest and latest slews at the ports differ by at most 0.3 ps.
+``ref_tready``, ``evt_tvalid`` and ``phy_ul_tx_valid``. Each of these
+tables keeps the slope over its load index that ``write_timing_model`` gives
+it, and passes through the latest arrival (late model) or the earliest
+arrival (early model) of flat timing at the pin's own capacitance plus the
+assumed load. The transition tables are shared, because the earliest and
+latest slews at the ports differ by at most 0.3 ps.
 
 An input's setup check is its latest arrival at a register against the
 earliest clock arrival there, and its hold check its earliest arrival
@@ -338,38 +349,47 @@ and the early model carries the same checks as the late one.
 
 The early model is earlier by the following amounts. The figures are the
 latest arrival less the earliest at the worst port of each group, with the
-port loads of the constraints.
+assumed loads.
 
 .. list-table:: Late less early output delay in the models, ps (``make check-model-timing``)
    :header-rows: 1
 
    * - Ports
      - SS
+     - TT
      - FF
    * - PHY downlink out
-     - 20.9
-     - 12.0
+     - 22.1
+     - 16.2
+     - 12.4
    * - PHY uplink out
-     - 32.7
-     - 17.5
+     - 33.9
+     - 20.0
+     - 17.9
    * - Reference stream
-     - 80.9
-     - 55.6
+     - 82.1
+     - 63.5
+     - 56.0
    * - Event stream
-     - 199.5
-     - 108.4
+     - 200.7
+     - 137.7
+     - 108.8
    * - APB
-     - 83.8
-     - 50.7
+     - 86.5
+     - 61.0
+     - 51.4
    * - Scan ports (``apb_clk``)
-     - 19.2
-     - 11.8
+     - 21.1
+     - 15.7
+     - 12.4
    * - Scan ports (``core_clk``)
-     - 27.8
-     - 17.3
+     - 29.0
+     - 22.1
+     - 17.7
    * - ``core_rst_n`` to output
-     - 8.8
-     - 17.0
+     - 13.2
+     - 14.0
+     - 18.1
 
 Before you use the models, note what they leave out:
 
@@ -381,234 +401,196 @@ Before you use the models, note what they leave out:
   the shift SDC view.
 - ``VDD`` and ``VSS`` appear in the models as plain input pins.
 
-``make check-model-timing`` times every port through the SS and FF models,
-each instantiated in a wrapper, and flat on the routed netlist with the SPEF
-of that corner and the functional SDC view, one corner per session. Both
-sides use the SDC's drivers and loads and a zero port delay, and the flat
-side keeps the 5% derates. The table gives, for each port group, the
-worst flat figure less the worst model figure in ps. A positive setup, hold
-or late clock to output difference, and a negative early one, means that the
-model is optimistic.
+``make check-model-timing`` times every port through the SS, TT and FF
+models, each instantiated in a wrapper, and flat on the routed netlist with
+the SPEF of that corner and the functional SDC view, one corner per session.
+Both sides use the SDC's drivers and loads and a zero port delay. Without
+derates at either level, as the models are written, the check fails where a
+late figure, a setup or a hold time of the models lies more than 2 ps below
+flat timing's, where an early figure lies more than 2 ps above flat timing's
+earliest, or where an early figure equals the late one while flat timing's
+earliest and latest differ by more than 2 ps. Every figure of the models
+lies within 0.1 ps of flat timing at all three corners.
 
-.. list-table:: Flat timing less model at the worst port of each group, ps (``make check-model-timing``)
+Flat timing with the 5% derates then differs from the models as follows. The
+table gives, for each port group, the worst flat figure less the worst model
+figure in ps. A positive setup, hold or late clock to output difference, and
+a negative early one, means that the model is optimistic. These differences
+are the derates alone, over the data path and the clock tree, up to 48 ps.
+You must add them to the models' figures, or derate the models in the chip's
+analysis, to keep the block's sign-off margins at its ports.
+
+.. list-table:: Flat timing with derates less model at the worst port of each group, ps (``make check-model-timing``)
    :header-rows: 1
 
    * - Ports
      - Figure
      - SS
+     - TT
      - FF
    * - PHY downlink in
      - Setup
-     - +24.4
+     - +25.1
+     - +17.9
      - +14.2
    * -
      - Hold
-     - +21.9
-     - +13.3
+     - +20.1
+     - +14.9
+     - +12.4
    * - PHY uplink in
      - Setup
-     - +27.9
-     - +15.5
+     - +28.2
+     - +19.9
+     - +15.4
    * -
      - Hold
-     - +25.5
-     - +14.5
+     - +23.4
+     - +17.2
+     - +13.7
    * - PHY downlink out
      - Clock to output, late
-     - +27.9
-     - +15.6
+     - +23.0
+     - +17.0
+     - +13.6
    * -
      - Clock to output, early
-     - -16.4
-     - -10.4
+     - -20.1
+     - -14.9
+     - -12.0
    * - PHY uplink out
      - Clock to output, late
-     - +33.1
-     - +18.3
+     - +28.2
+     - +20.4
+     - +16.3
    * -
      - Clock to output, early
-     - -18.4
-     - -11.5
+     - -22.0
+     - -16.4
+     - -13.0
    * - Reference stream
      - Setup
-     - +27.7
-     - +16.8
+     - +26.9
+     - +20.4
+     - +16.5
    * -
      - Hold
-     - +19.0
-     - +11.4
+     - +18.9
+     - +14.2
+     - +11.5
    * -
      - Clock to output, late
-     - +38.4
-     - +22.2
+     - +33.2
+     - +24.8
+     - +20.0
    * -
      - Clock to output, early
-     - -25.1
-     - -15.3
+     - -29.1
+     - -21.6
+     - -17.2
    * - Event stream
      - Setup
-     - +31.8
-     - +17.5
+     - +30.9
+     - +21.9
+     - +17.1
    * -
      - Hold
-     - +25.9
-     - +14.6
+     - +24.8
+     - +18.1
+     - +14.3
    * -
      - Clock to output, late
-     - +40.3
-     - +22.2
+     - +35.3
+     - +25.4
+     - +20.2
    * -
      - Clock to output, early
-     - -20.0
-     - -12.3
+     - -23.8
+     - -17.6
+     - -13.9
    * - APB
      - Setup
-     - +38.8
+     - +48.4
+     - +35.1
+     - +28.6
+   * -
+     - Hold
+     - +15.6
+     - +11.0
+     - +8.4
+   * -
+     - Clock to output, late
+     - +25.3
+     - +17.6
+     - +13.5
+   * -
+     - Clock to output, early
+     - -16.3
+     - -11.4
+     - -8.6
+   * - Scan ports (apb_clk)
+     - Setup
+     - +17.6
+     - +12.1
+     - +9.0
+   * - Scan ports (core_clk)
+     - Setup
      - +29.2
-   * -
-     - Hold
-     - +26.3
-     - +7.7
-   * -
-     - Clock to output, late
-     - +44.1
-     - +16.4
-   * -
-     - Clock to output, early
-     - -0.2
-     - -6.6
-   * - Scan ports (apb_clk)
-     - Setup
-     - +5.1
-     - +8.7
-   * - Scan ports (core_clk)
-     - Setup
-     - +29.0
-     - +16.4
+     - +20.6
+     - +16.3
    * - Scan ports (apb_clk)
      - Hold
-     - +31.1
-     - +10.6
+     - +16.5
+     - +11.4
+     - +9.0
    * - Scan ports (core_clk)
      - Hold
-     - +21.5
-     - +14.3
+     - +19.7
+     - +15.3
+     - +13.4
    * - Scan ports (apb_clk)
      - Clock to output, late
-     - +36.0
-     - +12.6
+     - +21.6
+     - +15.2
+     - +11.6
    * - Scan ports (core_clk)
      - Clock to output, late
-     - +32.3
-     - +18.7
+     - +27.4
+     - +20.5
+     - +16.8
    * - Scan ports (apb_clk)
      - Clock to output, early
-     - -8.3
-     - -10.6
+     - -20.6
+     - -14.4
+     - -11.0
    * - Scan ports (core_clk)
      - Clock to output, early
-     - -16.7
-     - -10.3
+     - -20.4
+     - -15.0
+     - -11.9
    * - Resets
      - Setup
-     - +33.4
-     - +19.0
+     - +28.3
+     - +21.3
+     - +17.2
    * -
      - Reset to output
-     - +25.0
-     - +13.3
+     - +16.3
+     - +12.1
+     - +9.9
 
-The differences were not split into their causes. With the early models in
-place, they are of the size of the 5% derates over the data path and the
-clock tree, up to 44 ps. You must add them to the models' figures, or derate
-the models in the chip's analysis, to keep the block's sign-off margins at
-its ports.
+The figures in this section are those of ``make check-model-timing`` on the
+frozen layout (release 1.0) with models written by the current flow. The
+late change (release 1.1) also lies within 0.1 ps of flat timing without
+derates. With derates its APB setup differs by up to 80.0 ps at SS, since its
+worst APB setup time is 1231 ps against 594 ps.
 
-The check then times every port again without derates at either level, as
-the models are written, and fails when an early figure lies more than
-2 ps above the flat timing's earliest, or equals the late figure where the
-flat timing's earliest and latest differ by more than 2 ps.
-
-.. list-table:: Flat timing less model without derates at the worst port of each group, ps (``make check-model-timing``)
-   :header-rows: 1
-
-   * - Ports
-     - Figure
-     - SS
-     - FF
-   * - PHY downlink out
-     - Clock to output, late
-     - +4.9
-     - +2.0
-   * -
-     - Clock to output, early
-     - +3.7
-     - +1.6
-   * - PHY uplink out
-     - Clock to output, late
-     - +4.9
-     - +2.0
-   * -
-     - Clock to output, early
-     - +3.6
-     - +1.5
-   * - Reference stream
-     - Clock to output, late
-     - +5.1
-     - +2.2
-   * -
-     - Clock to output, early
-     - +4.0
-     - +1.9
-   * - Event stream
-     - Clock to output, late
-     - +5.1
-     - +2.1
-   * -
-     - Clock to output, early
-     - +3.8
-     - +1.6
-   * - APB
-     - Clock to output, late
-     - +18.8
-     - +2.9
-   * -
-     - Clock to output, early
-     - +16.1
-     - +2.1
-   * - Scan ports (``apb_clk``)
-     - Clock to output, late
-     - +14.3
-     - +1.0
-   * -
-     - Clock to output, early
-     - +12.3
-     - +0.4
-   * - Scan ports (``core_clk``)
-     - Clock to output, late
-     - +4.9
-     - +1.9
-   * -
-     - Clock to output, early
-     - +3.7
-     - +1.6
-   * - Resets
-     - Reset to output, late
-     - +8.7
-     - +3.3
-   * -
-     - Reset to output, early
-     - +5.8
-     - +2.6
-
-A positive early difference means that the model gives an earlier arrival
-than the flat timing, which is safe for hold. A positive late difference
-means that the model is optimistic for setup. Most of both comes from the
-load. The model's tables take the chip's load as the whole load of the
-output's driver, while the flat timing adds it to the wire inside the block.
-On the ``apb_clk`` ports at SS the model's clock latency is also about 10 to
-15 ps shorter than the flat timing's, which the setup and hold rows of the
-same report show as well.
+The models first handed off with releases 1.0 and 1.1 were written without
+the port drivers, so each pin had an ideal edge. Their late clock to output
+figures lay 4.8 to 5.6 ps below flat timing's latest on the ``core_clk``
+ports at SS, and 14.3 to 18.8 ps on the ``apb_clk`` ports, whose insertion
+delay was 10 to 15 ps short. Replace views of either release that were
+written before this change.
 
 PHY
 ---

@@ -37,8 +37,8 @@ set nominal_names {
 }
 
 # Allow for rounding and for the latest paths' slews, which the early tables keep
-# The model's early figure may lie below the flat timing's earliest, which is
-# safe for hold, but never above it by more than this.
+# A model's figure may lie on the safe side of the flat timing's, but never on
+# the other side by more than this.
 set tolerance 2.0
 
 # Read one level's figures
@@ -180,6 +180,42 @@ dict for {corner pair} $levels {
     set worst [lindex [lsort -real -decreasing -index 0 $equal] 0]
     lappend failures "the $name early model equals the late one at [llength $equal] figures where the flat timing's earliest and latest differ by more than $tolerance ps, most at [lindex $worst 1]"
   }
+
+  # Check that each late figure, setup and hold is no smaller than flat timing's
+  # A smaller late figure or setup time gives the chip optimistic setup, and a
+  # smaller hold time optimistic hold.
+  set earlier {}
+  set optimistic {}
+  set checked 0
+  dict for {key flat_value} $flat {
+    lassign $key port kind related
+    if {$kind ni {nominal_output_max nominal_through_max nominal_setup nominal_hold}} continue
+    incr checked
+    set model_value [dict get $model $key]
+    if {$flat_value - $model_value <= $tolerance} continue
+    switch $kind {
+      nominal_output_max {set what "clock to output of $port from $related"}
+      nominal_through_max {set what "reset to output from $port to $related"}
+      default {set what "[dict get $nominal_names $kind] of $port to $related"}
+    }
+    set entry [list [expr {$flat_value - $model_value}] "$what: [format %.1f $model_value] ps against [format %.1f $flat_value] ps"]
+    if {[string match *_max $kind]} {
+      lappend earlier $entry
+    } else {
+      lappend optimistic $entry
+    }
+  }
+  if {$checked == 0} {
+    refuse "the $name figures have no late figure without derates to check"
+  }
+  if {[llength $earlier]} {
+    set worst [lindex [lsort -real -decreasing -index 0 $earlier] 0]
+    lappend failures "the $name late model is earlier than the flat timing's latest by more than $tolerance ps at [llength $earlier] figures, worst by [format %.1f [lindex $worst 0]] ps at [lindex $worst 1]"
+  }
+  if {[llength $optimistic]} {
+    set worst [lindex [lsort -real -decreasing -index 0 $optimistic] 0]
+    lappend failures "the $name models' setup or hold lies below the flat timing's by more than $tolerance ps at [llength $optimistic] figures, worst by [format %.1f [lindex $worst 0]] ps at [lindex $worst 1]"
+  }
 }
 foreach failure $failures {
   puts "FAIL: model_timing: $failure"
@@ -187,4 +223,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS: model_timing: the models of [join [lmap corner $corners {string toupper $corner}] { and }] have every port figure of the flat timing, and their early figures are no later than its earliest; differences in $out/model_timing.rpt"
+puts "PASS: model_timing: the models of [join [lmap corner $corners {string toupper $corner}] {, }] have every port figure of the flat timing, their late figures, setup and hold are no smaller than its own and their early figures no later than its earliest, within $tolerance ps; differences in $out/model_timing.rpt"

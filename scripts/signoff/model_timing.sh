@@ -20,7 +20,7 @@ rm -f "$out"/{flat,model}_*.tsv "$out/model_timing.rpt"
 echo "timing models in $views against the flat netlist with its parasitics"
 
 # One session for each corner and level
-for corner in ss ff; do
+for corner in ss tt ff; do
   for level in model flat; do
     log=$out/$corner.$level.log
     echo "== $level at ${corner^^}"
@@ -37,4 +37,4 @@ for corner in ss ff; do
 done
 
 # Compare the levels by port group
-tclsh scripts/signoff/model_compare.tcl "$out" ss ff
+tclsh scripts/signoff/model_compare.tcl "$out" ss tt ff

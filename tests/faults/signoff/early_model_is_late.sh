@@ -1,7 +1,7 @@
 # deliberate test bug: the SS early timing model is the late one renamed, so the chip's hold analysis would take the latest clock to output times
 # check: make check-model-timing
 # says: early model is later than the flat timing's earliest
-# needs: build/pickering_pec/finish/pickering_pec.v build/pickering_pec/finish/pickering_pec.lef build/pickering_pec/finish/pickering_pec_func.sdc build/pickering_pec/finish/pickering_pec_ss.lib build/pickering_pec/finish/pickering_pec_ss_early.lib build/pickering_pec/finish/pickering_pec_ff.lib build/pickering_pec/finish/pickering_pec_ff_early.lib build/pickering_pec/finish/pickering_pec_ss.spef build/pickering_pec/finish/pickering_pec_ff.spef
+# needs: build/pickering_pec/finish/pickering_pec.v build/pickering_pec/finish/pickering_pec.lef build/pickering_pec/finish/pickering_pec_func.sdc build/pickering_pec/finish/pickering_pec_ss.lib build/pickering_pec/finish/pickering_pec_ss_early.lib build/pickering_pec/finish/pickering_pec_tt.lib build/pickering_pec/finish/pickering_pec_tt_early.lib build/pickering_pec/finish/pickering_pec_ff.lib build/pickering_pec/finish/pickering_pec_ff_early.lib build/pickering_pec/finish/pickering_pec_ss.spef build/pickering_pec/finish/pickering_pec_tt.spef build/pickering_pec/finish/pickering_pec_ff.spef
 
 set -e
 finish=build/pickering_pec/finish
