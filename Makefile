@@ -306,7 +306,7 @@ $(1)-logical: $$($(2)_LOGICAL)
 
 $$($(2)_LOGICAL): $$($(2)_DIR)/patch.tcl $$($(2)_BASE_NETLIST) $$($(2)_DIR)/eco_logical.sha
 	mkdir -p $$(@D)
-	ECO_PATCH=$$($(2)_DIR)/patch.tcl FROZEN_NETLIST=$$($(2)_BASE_NETLIST) ECO_LOGICAL_NETLIST=$$@ \
+	ECO_PATCH=$$($(2)_DIR)/patch.tcl FROZEN_NETLIST=$$($(2)_BASE_NETLIST) ECO_LOGICAL_NETLIST=$$@ ECO_LEVEL=$(1) \
 	  $$(OPENROAD) flow/eco_netlist.tcl | tee $$($(2)_DIR)/logical.log
 
 # Hand-off views of the level, by the frozen design's own targets in the tree

@@ -270,10 +270,12 @@ for ``apb_psel``).
        gates into copies on one enable net. Moving only the gates named in
        the logical netlist leaves copies that still write in the setup phase.
      - Medium
-     - Every gate on a changed gate's old enable net moves with it, and the
-       ECO stage fails if a clock gate is left on such a net.
-     - ECO stage check; bench ``registers`` run, a write in the early
-       cycles of a long setup that becomes a read of the same register
+     - Every copy named after a changed gate moves with it, and the ECO
+       stage fails on a copy named otherwise.
+     - Sign-off ``equiv`` (layout netlist against the logical netlist,
+       register clocks included); bench ``registers`` run, a write in the
+       early cycles of a long setup that becomes a read of the same
+       register
    * - D5
      - A register missing from the list of changed registers keeps its
        release 1.1 cone in the layout and in the logical netlist alike.

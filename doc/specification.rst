@@ -673,9 +673,10 @@ logical netlist and the patch as inputs.
    moves the changed registers and clock gates onto their new cones, removes
    the listed registers and sweeps the gates that then drive nothing. The
    clock tree step split large gates into copies that share one enable net
-   (``u_icg``, ``u_icg_1`` and so on), so every gate on a changed gate's old
-   enable net moves with it, and the stage fails if a clock gate is left on
-   such a net. No cell of release 1.1 moves, and from then on none is
+   (``u_icg``, ``u_icg_1`` and so on), so every copy named after a changed
+   gate moves with it, and the stage fails on a copy named otherwise. A copy
+   left on its old enable would fail sign-off's proof that the layout's
+   netlist equals the logical netlist, register clocks included. No cell of release 1.1 moves, and from then on none is
    resized or removed.
 #. A new register that belongs to no link is placed at the middle of the
    cells that it connects to. The copied gates are spread by the global
@@ -689,7 +690,10 @@ logical netlist and the patch as inputs.
    chains, stitched just ahead of a chain's last register of release 1.1,
    which keeps driving the scan output. The runs record lists the chain
    lengths of release 1.2.
-#. Repair, the post-route fix and its second round run as for the late
+#. Repair against the global routes leaves alone every net that the patch
+   does not change, since those nets met the limits in release 1.1 and the
+   global route overstates long ones, and it uses hold cells for hold
+   alone. The post-route fix and its second round then run as for the late
    change, and every signal net is routed along its kept guides.
 
 The hand-off views are written by the frozen design's own targets. The

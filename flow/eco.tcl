@@ -73,8 +73,9 @@ proc nearest {entries x y} {
 # counts sit beside the reorder buffers, as the floorplan keeps room for.
 set die [$block getDieArea]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
-# A register without a link in its name, such as a snapshot word, takes the
-# link of the nearest named register in its data cone.
+# On the late change's level, a register without a link in its name, such as
+# a snapshot word, takes the link of the nearest named register in its data
+# cone. On the fix's level such a register belongs to no link.
 proc link_of {inst} {
   set pending [list [$inst findITerm D]]
   set seen {}
@@ -101,16 +102,18 @@ proc link_of {inst} {
 set by_link {}
 foreach entry $new_flops {
   set inst [lindex $entry 0]
-  if {![regexp {u_link\\\[(\d+)\\\]} [$inst getName] -> link]} {
+  set link ""
+  if {![regexp {u_link\\\[(\d+)\\\]} [$inst getName] -> link] && $eco_level eq "eco"} {
     set link [link_of $inst]
   }
-  require {$link ne ""} "new register [string map {\\ {}} [$inst getName]] belongs to a link"
+  require {$link ne "" || $eco_level ne "eco"} "new register [string map {\\ {}} [$inst getName]] belongs to a link"
   dict lappend by_link $link $inst
 }
 set band_rows 16
 set row_pitch [expr {round(2.16 * $dbu)}]
 set band_offset [expr {round(4.0 * $dbu)}]
 dict for {link flops} $by_link {
+  if {$link eq ""} continue
   set macros {}
   foreach inst [$block getInsts] {
     if {[string match "u_link\\\[$link\\\].u_tracker.u_buffer.*u_macro" [string map {\\ {}} [$inst getName]]]} {
@@ -133,6 +136,47 @@ dict for {link flops} $by_link {
     incr index
   }
   puts [format "eco: link %d, %d new registers beside the reorder macros at y %.1f um" $link [llength $flops] [expr {double($edge) / $dbu}]]
+}
+
+# Put each register of no link at the middle of the placed cells it connects to
+# These are the sources of its cone and the loads of its output, both found
+# through the new gates, which are not placed yet.
+if {[dict exists $by_link ""]} {
+  foreach inst [dict get $by_link ""] {
+    set pending [list [list [[$inst findITerm D] getNet] back] [list [[$inst findITerm QN] getNet] forward]]
+    set seen {}
+    set ends {}
+    while {[llength $pending]} {
+      set pending [lassign $pending item]
+      lassign $item net direction
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] != ($direction eq "back")} continue
+        set other [$iterm getInst]
+        if {$other eq $inst} continue
+        if {[$other isPlaced]} {
+          dict set ends [$other getName] [middle $other]
+        } elseif {![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$other getMaster] getName]]} {
+          foreach next [$other getITerms] {
+            if {[$next getSigType] in {POWER GROUND} || [$next getNet] eq "NULL"} continue
+            if {[$next isOutputSignal] == ($direction eq "forward")} {
+              lappend pending [list [$next getNet] $direction]
+            }
+          }
+        }
+      }
+    }
+    require {[dict size $ends] > 0} "new register [string map {\\ {}} [$inst getName]] connects to a placed cell"
+    set xs [lmap point [dict values $ends] {lindex $point 0}]
+    set ys [lmap point [dict values $ends] {lindex $point 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "eco: %s at (%.1f, %.1f) um, the middle of %d placed cells" [string map {\\ {}} [$inst getName]] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict size $ends]]
+  }
 }
 
 # Start each gate at the middle of what it connects to
@@ -262,23 +306,28 @@ dict for {clock flops} $by_clock {
     set leaf [nearest $leaf_buffers $x $y]
     set leaf_input [[$leaf findITerm A] getNet]
     set link [dict get $flop_link [[lindex $group 0] getName]]
-    set net [odb::dbNet_create $block "clknet_eco_$clock_cells"]
+    set net [new_net "clknet_${eco_level}_$clock_cells"]
     $net setSigType CLOCK
 
     # Give the group a scan enable buffer, fed by the link's own
     # Joined to the nearest frozen enable net instead, 1,170 new pins spread
-    # over the frozen nets with no bound on fanout or span.
-    if {![dict exists $scan_buffers $link]} {
-      set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer_master] "scan_enable_buffer_eco_link_$link"]
-      [$buffer findITerm A] connect $scan_enable_source
-      [$buffer findITerm Y] connect [odb::dbNet_create $block "scan_enable_eco_link_$link"]
-      dict set scan_buffers $link $buffer
+    # over the frozen nets with no bound on fanout or span. The buffer of a
+    # group of no link is fed by the buffer behind the port itself.
+    set scan_source $scan_enable_source
+    if {$link ne ""} {
+      if {![dict exists $scan_buffers $link]} {
+        set buffer [new_inst [$db findMaster $enable_buffer_master] "scan_enable_buffer_${eco_level}_link_$link"]
+        [$buffer findITerm A] connect $scan_enable_source
+        [$buffer findITerm Y] connect [new_net "scan_enable_${eco_level}_link_$link"]
+        dict set scan_buffers $link $buffer
+      }
+      set scan_source [[[dict get $scan_buffers $link] findITerm Y] getNet]
     }
     # Name the buffers apart from their nets, since a SPEF reader takes a
     # node of a net named as a cell for a pin of that cell.
-    set scan_buffer [odb::dbInst_create $block [$db findMaster $group_scan_buffer_master] "scan_enable_buffer_eco_$clock_cells"]
-    [$scan_buffer findITerm A] connect [[[dict get $scan_buffers $link] findITerm Y] getNet]
-    set scan_net [odb::dbNet_create $block "scan_enable_eco_$clock_cells"]
+    set scan_buffer [new_inst [$db findMaster $group_scan_buffer_master] "scan_enable_buffer_${eco_level}_$clock_cells"]
+    [$scan_buffer findITerm A] connect $scan_source
+    set scan_net [new_net "scan_enable_${eco_level}_$clock_cells"]
     [$scan_buffer findITerm Y] connect $scan_net
     foreach inst $group {
       [$inst findITerm SE] connect $scan_net
@@ -287,11 +336,11 @@ dict for {clock flops} $by_clock {
 
     if {$kind eq "port"} {
       require {$source eq "core_clk"} "new registers on a port clock are on core_clk, not $source"
-      set cell [odb::dbInst_create $block [$leaf getMaster] "clkbuf_eco_$clock_cells"]
+      set cell [new_inst [$leaf getMaster] "clkbuf_${eco_level}_$clock_cells"]
     } else {
       set original [$block findInst $source]
       require {$original ne "NULL"} "the frozen layout has clock gate [string map {\\ {}} $source]"
-      set cell [odb::dbInst_create $block [$original getMaster] "[$original getName]_eco_$clock_cells"]
+      set cell [new_inst [$original getMaster] "[$original getName]_${eco_level}_$clock_cells"]
       [$cell findITerm SE] connect $scan_net
 
       # Take the enable from a buffer of the link's own
@@ -300,10 +349,10 @@ dict for {clock flops} $by_clock {
       set key [list $source $link]
       if {![dict exists $enable_buffers $key]} {
         set enable [[$original findITerm ENA] getNet]
-        set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer_master] "[$original getName]_eco_enable_$link"]
+        set buffer [new_inst [$db findMaster $enable_buffer_master] [string trimright "[$original getName]_${eco_level}_enable_$link" _]]
         [$buffer findITerm A] connect $enable
         touch $enable
-        set buffered [odb::dbNet_create $block "[$enable getName]_eco_$link"]
+        set buffered [new_net [string trimright "[$enable getName]_${eco_level}_$link" _]]
         [$buffer findITerm Y] connect $buffered
         dict set enable_buffers $key $buffer
       }
@@ -427,9 +476,9 @@ dict for {chain flops} $joining {
   # Take one link's band after the other, so the chain crosses between them once
   set order {}
   set reverse 0
-  foreach link [lsort -integer [dict keys $by_link]] {
+  foreach link [lsort -dictionary [dict keys $by_link]] {
     set members [lsort -integer -index 1 [lmap inst $flops {
-      if {[dict get $flop_link [$inst getName]] != $link} continue
+      if {[dict get $flop_link [$inst getName]] ne $link} continue
       list $inst [lindex [middle $inst] 0]
     }]]
     if {$reverse} {
@@ -478,11 +527,47 @@ estimate_parasitics -global_routing
 report_slack "before repair"
 set masters [frozen_masters [dict keys $frozen_insts]]
 set_dont_use [get_lib_cells *]
-unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
+if {$eco_level eq "eco"} {
+  unset_dont_use [get_lib_cells [concat $eco_buffers $hold_delay_cells]]
+} else {
+  unset_dont_use [get_lib_cells $eco_buffers]
+}
+
+# Keep repair off the nets that the fix leaves unchanged
+# Their routes met the slew limit in the base layout, and the global route
+# overstates long ones. Repaired here, the port net ref_tdata[124] of
+# release 1.1 took a chain of five wire buffers, three of them hold cells,
+# and its path lost 281 ps of setup. On release 1.1's database the same
+# repair put nine buffers, five of them hold cells, into four unchanged
+# nets, so on this level the hold cells serve hold repair only.
+set kept_nets {}
+if {$eco_level eq "fix"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set kept 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $frozen_insts [[$iterm getInst] getName]]} {
+        set kept 0
+        break
+      }
+    }
+    if {$kept} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
+  }
+  puts "eco: [llength $kept_nets] nets that the patch leaves unchanged are kept from repair"
+}
 repair_around_frozen $masters $slew_margin $cap_margin $setup_margin
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 # Repair only outright hold misses before routing
 # The fix stage repairs hold to its margin on the extracted wires.
+if {$eco_level eq "fix"} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin 0 {*}$buffers_only
 check_frozen_cells $masters
 hold_frozen LOCKED

@@ -4,8 +4,9 @@
 # own script, so every register keeps the name that it has in the frozen
 # netlist. The patch is the fan-in cone of each new register and of each
 # register named in the list of changed registers, back to registers, ports
-# and macros. Gate and net names of the two netlists do not match, so every
-# gate of a cone is copied, and its sources are found again by register name.
+# and macros, and behind the enable of each changed clock gate. Gate and net
+# names of the two netlists do not match, so every gate of a cone is copied,
+# and its sources are found again by register name.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -13,6 +14,7 @@ source flow/common.tcl
 set eco_netlist $::env(ECO_NETLIST)
 set frozen_netlist $::env(FROZEN_NETLIST)
 set changed_file $::env(ECO_CHANGED)
+set removed_file [expr {[info exists ::env(ECO_REMOVED)] ? $::env(ECO_REMOVED) : ""}]
 set patch_file $::env(ECO_PATCH)
 
 # Name an instance as odb does, with its brackets escaped
@@ -26,11 +28,18 @@ proc sequential_master {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
 }
 
+# Name the pin that a changed register or clock gate takes its next state from
+proc data_pin {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "ENA" : "D"}]
+}
+
 # Read the registers and clock gates of the frozen netlist
+# A netlist that OpenROAD wrote, such as the logical netlist of an earlier
+# ECO, has the first pin on the line of the cell's name.
 set frozen {}
 set stream [open $frozen_netlist]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*((?:DFF|SDF|ICG|DHL|DLL)\S*)\s+(\S+)\s*\($} $line -> master name]} {
+  if {[regexp {^\s*((?:DFF|SDF|ICG|DHL|DLL)\S*)\s+(\S+)\s*\(} $line -> master name]} {
     dict set frozen [odb_name $name] $master
   }
 }
@@ -38,16 +47,27 @@ close $stream
 require {[dict size $frozen] > 1000} "the frozen netlist $frozen_netlist lists its registers"
 puts "eco: [dict size $frozen] registers and clock gates in the frozen netlist"
 
-# Read the list of changed registers
-set changed_patterns {}
-set stream [open $changed_file]
-while {[gets $stream line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string match "#*" $line]} continue
-  lappend changed_patterns $line
+# Read a list of register patterns
+proc read_patterns {file} {
+  set patterns {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    lappend patterns $line
+  }
+  close $stream
+  return $patterns
 }
-close $stream
+
+# Read the lists of changed and removed registers
+set changed_patterns [read_patterns $changed_file]
 require {[llength $changed_patterns] > 0} "$changed_file names the changed registers"
+set removed_patterns {}
+if {$removed_file ne ""} {
+  set removed_patterns [read_patterns $removed_file]
+  require {[llength $removed_patterns] > 0} "$removed_file names the removed registers"
+}
 
 # Read the ECO netlist
 read_physical_views
@@ -56,9 +76,25 @@ read_verilog $eco_netlist
 link_design $design
 set block [ord::get_db_block]
 
+# Find the frozen registers that the ECO netlist no longer has
+# Synthesis names a register after its cell type too, so a changed register
+# can come back under another name (global_count[0][1]$_SDFFCE_PN0P_ as
+# $_DFFE_PP_). Such a register keeps its frozen name in the patch.
+proc register_stem {name} {
+  regsub {\$_[A-Z0-9_]+$} $name "" stem
+  return $stem
+}
+set missing {}
+foreach name [dict keys $frozen] {
+  if {[$block findInst $name] eq "NULL"} {
+    dict set missing [register_stem $name] $name
+  }
+}
+
 # Find the new registers and the changed ones
 set new_flops {}
 set changed {}
+set renamed {}
 set matched {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -67,24 +103,66 @@ foreach inst [$block getInsts] {
   set plain [string map {\\ {}} $name]
   if {![dict exists $frozen $name]} {
     require {![string match ICG* [$master getName]]} "the ECO adds no clock gate, but $plain is new"
-    lappend new_flops $inst
-    continue
+    if {![dict exists $missing [register_stem $name]]} {
+      lappend new_flops $inst
+      continue
+    }
+    set frozen_name [dict get $missing [register_stem $name]]
+    dict unset missing [register_stem $name]
+    dict set renamed $name $frozen_name
+    set plain [string map {\\ {}} $frozen_name]
+    puts "eco: frozen register $plain is [string map {\\ {}} $name] in the ECO netlist"
   }
+  set listed 0
   foreach pattern $changed_patterns {
     if {[string match $pattern $plain]} {
       lappend changed $inst
       dict incr matched $pattern
+      set listed 1
       break
     }
   }
+  require {$listed || ![dict exists $renamed $name]} "frozen register $plain, renamed by synthesis, is a changed register"
 }
 foreach pattern $changed_patterns {
   require {[dict exists $matched $pattern]} "the changed register pattern '$pattern' matches a register"
 }
+
+# Check that every other frozen register is kept, and list the removed ones
+set removed {}
+set matched {}
 foreach name [dict keys $frozen] {
-  require {[$block findInst $name] ne "NULL"} "the ECO netlist keeps the frozen register [string map {\\ {}} $name]"
+  set plain [string map {\\ {}} $name]
+  set listed 0
+  foreach pattern $removed_patterns {
+    if {[string match $pattern $plain]} {
+      dict incr matched $pattern
+      set listed 1
+      break
+    }
+  }
+  if {$listed} {
+    require {[dict exists $missing [register_stem $name]]} "the ECO netlist removes the frozen register $plain, as listed"
+    require {![string match ICG* [dict get $frozen $name]]} "the ECO removes no clock gate, but $plain is listed"
+    lappend removed $name
+  } else {
+    require {[$block findInst $name] ne "NULL" || [lsearch -exact [dict values $renamed] $name] >= 0} \
+      "the ECO netlist keeps the frozen register $plain"
+  }
 }
-puts "eco: [llength $new_flops] new registers, [llength $changed] changed registers"
+foreach pattern $removed_patterns {
+  require {[dict exists $matched $pattern]} "the removed register pattern '$pattern' matches a register"
+}
+puts "eco: [llength $new_flops] new registers, [llength $changed] changed registers and clock gates, [llength $removed] removed registers"
+
+# Name a register as the frozen netlist does
+proc frozen_name {name} {
+  global renamed
+  if {[dict exists $renamed $name]} {
+    return [dict get $renamed $name]
+  }
+  return $name
+}
 
 # Find the driver of a net: a cell pin, or an input port
 proc net_driver {net} {
@@ -105,8 +183,11 @@ proc net_driver {net} {
 set cone {}
 set sources {}
 set pending {}
-foreach inst [concat $new_flops $changed] {
+foreach inst $new_flops {
   lappend pending [[$inst findITerm D] getNet]
+}
+foreach inst $changed {
+  lappend pending [[$inst findITerm [data_pin $inst]] getNet]
 }
 set seen {}
 while {[llength $pending]} {
@@ -122,7 +203,7 @@ while {[llength $pending]} {
   }
   set inst [$driver getInst]
   if {[sequential_master [$inst getMaster]]} {
-    dict set sources $key [list pin [$inst getName] [[$driver getMTerm] getName]]
+    dict set sources $key [list pin [frozen_name [$inst getName]] [[$driver getMTerm] getName]]
     continue
   }
   dict set cone [$inst getName] $inst
@@ -177,7 +258,15 @@ foreach inst $new_flops {
   puts $stream [list eco_register [$inst getName] [[$inst getMaster] getName] $pins [clock_of [$inst findITerm CLK]]]
 }
 foreach inst $changed {
-  puts $stream [list eco_changed [$inst getName] [[[$inst findITerm D] getNet] getName]]
+  set pin [data_pin $inst]
+  set line [list eco_changed [frozen_name [$inst getName]] [[[$inst findITerm $pin] getNet] getName]]
+  if {$pin ne "D"} {
+    lappend line $pin
+  }
+  puts $stream $line
+}
+foreach name $removed {
+  puts $stream [list eco_removed $name]
 }
 close $stream
 puts "eco: patch in $patch_file"

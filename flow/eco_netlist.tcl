@@ -48,4 +48,4 @@ foreach entry $new_flops {
 }
 require {$unclocked == 0} "every new register has a clock"
 write_verilog $logical_netlist
-puts "eco: logical ECO netlist in $logical_netlist, [llength $removed] frozen gates removed, [dict size $gates] gates and [llength $new_flops] registers added"
+puts "eco: logical ECO netlist in $logical_netlist, [llength $removed] frozen cells removed, [dict size $gates] gates and [llength $new_flops] registers added"

@@ -1,5 +1,11 @@
 # ECO patch on the frozen design
 
+# Name the new cells and nets after the level
+# The fix goes on a database that already holds the late change's eco_*
+# cells and nets, whose names it must not take.
+set eco_level [expr {[info exists ::env(ECO_LEVEL)] ? $::env(ECO_LEVEL) : "eco"}]
+require {$eco_level in {eco fix}} "ECO_LEVEL is eco or fix, not $eco_level"
+
 # List the frozen cells
 set frozen_insts {}
 foreach inst [$block getInsts] {
@@ -16,27 +22,47 @@ proc touch {net} {
   }
 }
 
+# Create a net or cell under a new name, failing if the name is taken
+proc new_net {name} {
+  global block eco_level
+  set net [odb::dbNet_create $block $name]
+  require {$net ne "NULL"} "net name [string map {\\ {}} $name] of level $eco_level (ECO_LEVEL) is free"
+  return $net
+}
+proc new_inst {master name} {
+  global block eco_level
+  set inst [odb::dbInst_create $block $master $name]
+  require {$inst ne "NULL"} "cell name [string map {\\ {}} $name] of level $eco_level (ECO_LEVEL) is free"
+  return $inst
+}
+
 # Find the net on a pin of a frozen cell, giving it one if it has none
 proc pin_net {inst_name pin} {
-  global block
+  global block eco_level
   set inst [$block findInst $inst_name]
   require {$inst ne "NULL"} "the frozen design has [string map {\\ {}} $inst_name]"
   set iterm [$inst findITerm $pin]
   require {$iterm ne "NULL"} "[string map {\\ {}} $inst_name] has pin $pin"
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco_[$inst getName]_$pin"]
+    set net [new_net "${eco_level}_[$inst getName]_$pin"]
     $iterm connect $net
   }
   return $net
 }
 
 # Find the net that an input port drives past its port buffer
+# A port that drove no cell before has no buffer, and in the layout it gets
+# one of the master that buffer_ports gave the other inputs, at its pin.
 proc port_net {name} {
-  global block
+  global block db eco_level eco_scan_registers
   set bterm [$block findBTerm $name]
   require {$bterm ne "NULL"} "the frozen design has port $name"
   set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $name]
+    $bterm connect $net
+  }
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -45,6 +71,15 @@ proc port_net {name} {
   }
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  } elseif {[llength $loads] == 0 && $eco_scan_registers} {
+    set buffer [new_inst [$db findMaster BUFx2_ASAP7_75t_L] "input_${eco_level}_$name"]
+    [$buffer findITerm A] connect $net
+    set net [new_net "${name}_$eco_level"]
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "eco: port $name drove no cell and gets buffer [$buffer getName]"
   }
   return $net
 }
@@ -54,6 +89,7 @@ set sources {}
 set gates {}
 set registers {}
 set changed {}
+set removed_registers {}
 proc eco_source {net kind args} {
   global sources
   dict set sources $net [list $kind {*}$args]
@@ -66,19 +102,23 @@ proc eco_register {name master pins clock} {
   global registers
   dict set registers $name [list $master $pins $clock]
 }
-proc eco_changed {name net} {
+proc eco_changed {name net {pin D}} {
   global changed
-  dict set changed $name $net
+  dict set changed $name [list $net $pin]
+}
+proc eco_removed {name} {
+  global removed_registers
+  lappend removed_registers $name
 }
 source $patch_file
-puts "eco: patch of [dict size $gates] gates and [dict size $registers] registers, [dict size $changed] registers changed"
+puts "eco: patch of [dict size $gates] gates and [dict size $registers] registers, [dict size $changed] registers changed, [llength $removed_registers] removed"
 
 # Give each net of the patch its net in the layout
 # A source on a new register gets the new register's output net.
 set nets {}
 set net_index 0
 proc patch_net {name} {
-  global nets sources registers block net_index
+  global nets sources registers block net_index eco_level
   if {[dict exists $nets $name]} {
     return [dict get $nets $name]
   }
@@ -98,7 +138,7 @@ proc patch_net {name} {
     }
   }
   if {$net eq ""} {
-    set net [odb::dbNet_create $block "eco_net_[incr net_index]"]
+    set net [new_net "${eco_level}_net_[incr net_index]"]
   }
   touch $net
   dict set nets $name $net
@@ -112,7 +152,7 @@ dict for {name entry} $gates {
   lassign $entry master_name pins
   set master [$db findMaster $master_name]
   require {$master ne "NULL"} "the kit has $master_name"
-  set inst [odb::dbInst_create $block $master "eco_[string map {\\ {}} $name]"]
+  set inst [new_inst $master "${eco_level}_[string map {\\ {}} $name]"]
   foreach {pin net} $pins {
     [$inst findITerm $pin] connect [patch_net $net]
   }
@@ -144,14 +184,48 @@ dict for {name entry} $registers {
   lappend new_flops [list $inst $clock]
 }
 
-# Move the changed registers onto their new cones
-foreach {name net} $changed {
+# Move the changed registers and clock gates onto their new cones
+# The tree step split each clock gate into copies named after it with a
+# number, and every copy takes the new enable. A copy that an ECO made takes
+# its enable through a buffer of its own, which this does not move.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+dict for {name entry} $changed {
+  lassign $entry net pin
   set inst [$block findInst $name]
   require {$inst ne "NULL"} "the frozen design has [string map {\\ {}} $name]"
-  set iterm [$inst findITerm D]
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [patch_net $net]
+  set insts [list $inst]
+  if {$pin eq "ENA"} {
+    foreach gate $clock_gates {
+      set suffix [string range [$gate getName] [string length $name] end]
+      if {![string equal -length [string length $name] $name [$gate getName]] || ![string match _* $suffix]} continue
+      require {[regexp {^_\d+$} $suffix]} "changed clock gate [string map {\\ {}} $name] has no copy made by an ECO, but [string map {\\ {}} [$gate getName]]"
+      lappend insts $gate
+    }
+  }
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [patch_net $net]
+  }
+}
+
+# Take the removed registers off their inputs
+# A removed register keeps its scan input and output until the sweep below
+# has removed the gates that it fed.
+foreach name $removed_registers {
+  set inst [$block findInst $name]
+  require {$inst ne "NULL"} "the frozen design has [string map {\\ {}} $name]"
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "SI"} continue
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
 }
 
 # Remove the frozen gates that now drive nothing
@@ -207,3 +281,49 @@ while {[llength $candidates]} {
   set candidates $next
 }
 puts "eco: [llength $removed] frozen gates removed"
+
+# Check that a net feeds only scan inputs, through buffers and hold cells
+proc scan_only {net register} {
+  require {[$net getBTermCount] == 0} "removed register $register drives no port, found on net [$net getName]"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} continue
+    require {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} \
+      "removed register $register drives only scan inputs after the sweep, but also [string map {\\ {}} [$inst getName]]/$pin"
+    scan_only [[$inst getFirstOutput] getNet] $register
+  }
+}
+
+# Take the removed registers out of their scan chains
+# The loads of a removed register's output, the next scan input or the
+# buffer or hold cell ahead of it, move to the net on its own scan input.
+foreach name $removed_registers {
+  set inst [$block findInst $name]
+  set plain [string map {\\ {}} $name]
+  set output [[$inst findITerm QN] getNet]
+  set input [$inst findITerm SI]
+  if {$output ne "NULL"} {
+    scan_only $output $plain
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    require {[llength $loads] == 0 || ($input ne "NULL" && [$input getNet] ne "NULL")} "removed register $plain has a scan input"
+    if {[llength $loads]} {
+      touch [$input getNet]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [$input getNet]
+      puts "eco: removed register $plain, [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] joined to [string map {\\ {}} [[$input getNet] getName]]"
+    }
+    odb::dbNet_destroy $output
+  }
+  odb::dbInst_destroy $inst
+  lappend removed $plain
+}
+puts "eco: [llength $removed_registers] frozen registers removed"

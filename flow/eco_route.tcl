@@ -30,7 +30,9 @@ proc frozen_masters {names} {
 # buffer ahead of a frozen load (RSZ-3006), so only a frozen cell that repair
 # resized gets its master back and dont_touch, and repair runs again to
 # buffer around it. Given its old master back without another round, a
-# frozen buffer brought its slew miss back.
+# frozen buffer brought its slew miss back. Each round rules out the cells
+# that it resized, so a path of several frozen buffers below the setup margin
+# takes a round for each few of them.
 proc repair_around_frozen {masters slew_margin cap_margin setup_margin} {
   global block buffers_only
   for {set round 1} {1} {incr round} {
@@ -49,7 +51,7 @@ proc repair_around_frozen {masters slew_margin cap_margin setup_margin} {
     }
     puts "eco: repair round $round resized $resized frozen cells"
     if {$resized == 0} break
-    require {$round < 3} "repair keeps every frozen master within three rounds"
+    require {$round < 8} "repair keeps every frozen master within eight rounds"
   }
 }
 
