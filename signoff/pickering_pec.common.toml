@@ -73,8 +73,8 @@ reason = "every event record is one beat with tlast high; flag bits 3 to 7, the 
 # APB inputs that the register map does not need
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb", "apb_penable"]
-reason = "registers are 32-bit words, so the byte address and the write strobes are ignored as the interface states; the completer follows the setup and access phases from apb_psel and its own state"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb"]
+reason = "registers are 32-bit words, so the byte address and the write strobes are ignored as the interface states"
 
 # Port budgets in the modes that the limits leave out. The SDC constrains
 # every port in both modes, so that nothing is unconstrained in either.

@@ -36,3 +36,9 @@ min = 1
 [[goal]]
 figure = "bench_max_channel_retransmissions_counted"
 min = 1
+
+# The access phase's enable, unread before release 1.2
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "releases 1.0 and 1.1 decide each access from apb_psel and the completer's own state, a known defect that release 1.2 fixes"
