@@ -3,8 +3,9 @@ Pickering-PEC integration notes
 
 ``pickering_pec`` is a flat hard block of 260.442 by 200.340 um with a fixed
 outline, fixed pins and fixed macro placement from RTL freeze on. It is
-handed off twice: the frozen release and the ECO release of the late change,
-which drops into the same place. These notes tell you what the chip around it
+handed off three times: the frozen release (1.0), the ECO release of the
+late change (1.1) and the defect ECO (1.2), each of which drops into the same
+place. These notes tell you what the chip around it
 must provide and what it gets. The ports and registers are defined in the
 Pickering-PEC interface document, and the floorplan and clocking in the
 Pickering-PEC specification.
@@ -288,8 +289,8 @@ block's port registers. The chip must meet them outside the block.
 
 In the SDC views, each budget names as its reference pin the register clock
 pin nearest the mean arrival, so the budgets hold only against this layout's
-tree. ``apb_paddr[1:0]``, ``apb_pstrb`` and ``apb_penable`` reach no cell, and
-ten outputs are tied (``evt_tlast``, ``evt_tdata[63,59,55:51]``,
+tree. ``apb_paddr[1:0]`` and ``apb_pstrb`` reach no cell, nor does
+``apb_penable`` in releases 1.0 and 1.1, and ten outputs are tied (``evt_tlast``, ``evt_tdata[63,59,55:51]``,
 ``phy_ul_tx_data[54,22]``), so the models have no arc for them.
 
 Timing models
@@ -701,6 +702,44 @@ against the 53.3 ps that the budgets allow. Every scan output is still
 driven by a frozen register. The ECO's IR drop is 2.27% on the worse rail,
 as in the frozen release, and its power at TT 127.4 mW (sign-off ``ir`` and
 ``power``).
+
+Defect ECO
+----------
+
+Release 1.2 fixes the two known defects of releases 1.0 and 1.1 by a second
+ECO, on release 1.1's routed database. It drops into the same place as the
+earlier releases: the outline, the pins, their order and layers, the supply
+straps and the macros are unchanged.
+
+What changes for software:
+
+- ``EVT_DROPPED`` counts every dropped event record, two in one cycle
+  included, so you can read the number of dropped records directly instead
+  of taking it from the link counters.
+- Every APB access takes at least three ``apb_clk`` cycles, one more than
+  before, because the block decides an access in its access phase. Software
+  that times register sequences by cycle count must allow for it.
+- An access whose setup phase lasts more than one cycle is performed once,
+  and ``apb_pready`` stays low until the access phase.
+
+What changes for the chip:
+
+- ``apb_penable`` now has a load, an input buffer beside its pin, and an arc
+  in the timing models with the budget of the other APB inputs. The APB
+  bridge must accept one wait state on every access, which AMBA APB allows.
+- The views of release 1.2 are built by ``make fix-views`` under
+  ``build/pickering_pec_fix/tree/build/pickering_pec/finish``, with the same
+  names as the other releases' views.
+- The scan chains change: chain 4 loses three registers and takes the two
+  new ones, and chain 6 loses one, so both hold 827 flip-flops. Take the
+  chain list from release 1.2's views.
+
+Release 1.2 meets the frozen release's limits in its record run (runs
+record 11). Against release 1.1, its port skew is 26.6 ps at SS (26.9 ps),
+its core skew 89.9, 64.3 and 52.7 ps at SS, TT and FF (85.6, 61.2 and 47.6
+ps), its IR drop 2.27% and its power at TT 127.9 mW (127.4 mW). The earliest
+core sink is now one of the two new registers, whose clock copy hangs one
+level above the leaves.
 
 Hand-off views
 --------------

@@ -16,3 +16,6 @@ eco_incremental_route,2026-12-26,f6d59f1,2,detailed route,49.2,,9.9,0,341,,,10_e
 eco_guided_route,2026-12-26,f6d59f1,2,route,49.1,0,7.4,0,0,,,10_eco_convergence.rst
 release_1_1_frozen,2026-12-26,a5608c5,2,signoff,75.7,0,11.2,0,0,74639,12521.3,10_eco_convergence.rst
 release_1_1_eco,2026-12-26,a5608c5,2,signoff,51.0,0,7.4,0,0,79633,13367.1,10_eco_convergence.rst
+defect_eco_stage,2026-12-26,059ab02,2,route,65.9,0,0.9,,0,,,11_defect_eco.rst
+defect_eco_fix_stage,2026-12-26,059ab02,2,route,64.9,0,9.5,,0,,,11_defect_eco.rst
+release_1_2_record,2026-12-26,fd18651,2,signoff,66.1,0,9.5,,0,79692,13380.7,11_defect_eco.rst

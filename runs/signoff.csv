@@ -37,3 +37,27 @@ pickering_pec_eco,setup_slack_ns,0.051021
 pickering_pec_eco,synth_cells,79633
 pickering_pec_eco,timed_endpoints,59114
 pickering_pec_eco,wire_length_um,613643
+pickering_pec_fix,bench_apb_long_setup_accesses,0
+pickering_pec_fix,bench_apb_repeated_accesses,0
+pickering_pec_fix,bench_channel_count_mismatches,0
+pickering_pec_fix,bench_channel_counts_compared,72
+pickering_pec_fix,bench_channel_retransmissions_counted,4
+pickering_pec_fix,bench_channel_uncorrectable_counted,0
+pickering_pec_fix,bench_cycles,34070
+pickering_pec_fix,bench_decoder_latency_cycles,25
+pickering_pec_fix,bench_evt_double_drop_cycles,0
+pickering_pec_fix,bench_evt_dropped_undercount,0
+pickering_pec_fix,bench_link_words_per_kcycle,1000
+pickering_pec_fix,cell_area_um2,13380.7
+pickering_pec_fix,core_area_um2,51186.3
+pickering_pec_fix,die_area_um2,52177
+pickering_pec_fix,excepted_endpoints,9490
+pickering_pec_fix,exceptions,11
+pickering_pec_fix,hold_slack_ns,0.00951
+pickering_pec_fix,max_delays_ns,11.0666
+pickering_pec_fix,period_ns,1.0666
+pickering_pec_fix,power_mw,127.854
+pickering_pec_fix,setup_slack_ns,0.066121
+pickering_pec_fix,synth_cells,79692
+pickering_pec_fix,timed_endpoints,59109
+pickering_pec_fix,wire_length_um,613458
