@@ -363,6 +363,11 @@ both proved equivalent by ``make mutant-proofs``.
      - 40, not measured
      - 0, 0
 
+Sign-off's extraction agrees with the flow's on hold (+19.7 ps at SS and
++9.5 ps at FF in both) and reads 1.2 ps more setup (+66.1 against +64.9 ps),
+so the 9.5 ps FF hold margin is not spent by the difference between the two
+extractions.
+
 The core skew grew by 4.3 ps at SS, from the early end. The earliest sink is
 now the new register ``u_regs.u_counters.dropped_upper`` (284.4 ps), whose
 clock copy hangs on the input net of the leaf buffer nearest to it, as runs
