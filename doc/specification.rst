@@ -486,8 +486,9 @@ lines that the patched testbench prints at the end of each run.
    * - Per-channel counts equal to the testbench's reference in every run
      - no mismatch
      - ``bench_max_channel_count_mismatches``
-   * - Every run compares each of the 18 per-channel counts at least once
-     - at least 18 comparisons a run
+   * - Every run compares each of the 18 per-channel counts (nine a link) at
+       each of its counter checks, of which the bench makes at least four a run
+     - at least 72 comparisons a run
      - ``bench_min_channel_counts_compared``
    * - Some run counts uncorrectable codewords and retransmissions by channel
      - at least 1 of each
@@ -724,8 +725,10 @@ are listed as exceptions.
    * - Some run drops two records a cycle for longer than the old backlog
      - at least 16 such cycles
      - ``bench_max_evt_double_drop_cycles``
-   * - Some run gives setup phases of two to four cycles
-     - at least 4 such accesses
+   * - Some run gives setup phases of two to four cycles on every kind of
+       access (counter reads, configuration writes, CTRL writes with and
+       without CLEAR; the bench fails a run that misses a kind)
+     - at least 121 such accesses, the count of the registers run
      - ``bench_max_apb_long_setup_accesses``
    * - The late change's count targets
      - as for release 1.1

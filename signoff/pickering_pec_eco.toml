@@ -26,8 +26,10 @@ figure = "bench_max_channel_count_mismatches"
 max = 0
 
 [[goal]]
+# Every run checks the counters at least four times, each check comparing all 18
+# per-channel counts (nine a link, two links): 72 comparisons a run
 figure = "bench_min_channel_counts_compared"
-min = 18
+min = 72
 
 [[goal]]
 figure = "bench_max_channel_uncorrectable_counted"

@@ -26,8 +26,10 @@ figure = "bench_max_channel_count_mismatches"
 max = 0
 
 [[goal]]
+# Every run checks the counters at least four times, each check comparing all 18
+# per-channel counts (nine a link, two links): 72 comparisons a run
 figure = "bench_min_channel_counts_compared"
-min = 18
+min = 72
 
 [[goal]]
 figure = "bench_max_channel_uncorrectable_counted"
@@ -58,5 +60,7 @@ figure = "bench_max_evt_double_drop_cycles"
 min = 16
 
 [[goal]]
+# The registers run gives 121 such accesses over the four kinds (counter reads,
+# configuration writes, CTRL writes with and without CLEAR), and fails itself if a kind has none
 figure = "bench_max_apb_long_setup_accesses"
-min = 4
+min = 121
