@@ -14,15 +14,6 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Scan is inserted during placement, so only the layout has it
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -4,6 +4,7 @@ include = [
   "signoff/pickering_pec.limits.toml",
   "signoff/feed_points.toml",
   "signoff/pickering_pec.common.toml",
+  "signoff/pickering_pec.modes.toml",
   "signoff/pickering_pec_fix.frozen.toml",
 ]
 design = "build/pickering_pec_fix/tree/design.rebased.json"
