@@ -361,3 +361,41 @@ picture: $(FIX_BUILD)/finish/views.done
 eco-clock-paths:
 	scripts/eco_clock_paths.sh $(ECO_DIR)/clock_paths/eco.txt $(ECO_FINAL) $(ECO_BUILD)/route/final.spef $(FINAL)
 	scripts/eco_clock_paths.sh $(ECO_DIR)/clock_paths/frozen.txt $(FINAL) $(BUILD)/route/final.spef $(FINAL)
+
+# Speed grade 1.0 GHz (release 2.0)
+# Release 1.2's function placed and routed anew at a 1.000 ns core clock, in
+# release 1.2's slot. Its tree holds the patched sources and runs the flow's
+# own stages, with the grade's settings after the checkout's.
+GRADE_DIR := build/$(DESIGN)_1g
+GRADE_TREE := $(GRADE_DIR)/tree
+GRADE_BUILD := $(GRADE_TREE)/build/$(DESIGN)
+GRADE_FINAL := $(GRADE_BUILD)/route/final.odb
+GRADE_SETTINGS := grade/1g/settings.tcl
+GRADE_PATCH_DIRS := eco eco/fix grade/1g
+GRADE_PATCHES := $(foreach folder,$(GRADE_PATCH_DIRS),$(sort $(wildcard $(folder)/*.patch)))
+GRADE_TREE_INPUTS := $(GRADE_PATCHES) scripts/eco_tree.sh scripts/grade_tree.sh design.json $(TREE_SOURCES)
+GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) -f $(CURDIR)/Makefile
+
+.PHONY: 1g-tree 1g-synth 1g-floorplan 1g-pdn 1g-place 1g-cts 1g-route 1g 1g-views signoff-1g
+
+$(GRADE_DIR)/tree.sha: FORCE
+	@scripts/stamp.sh $@ $(GRADE_TREE_INPUTS)
+
+$(GRADE_TREE)/design.rebased.json: $(GRADE_DIR)/tree.sha
+	scripts/grade_tree.sh $(GRADE_TREE) $(GRADE_SETTINGS) $(GRADE_PATCH_DIRS)
+
+# Every use of the tree rewrites its flow folder from this checkout
+1g-tree: $(GRADE_TREE)/design.rebased.json
+	@scripts/grade_tree.sh --links $(GRADE_TREE) $(GRADE_SETTINGS)
+
+1g-synth 1g-floorplan 1g-pdn 1g-place 1g-cts 1g-route: 1g-%: 1g-tree
+	$(GRADE_MAKE) $*
+
+1g: 1g-route
+
+1g-views: 1g-tree
+	$(GRADE_MAKE) views
+
+signoff-1g: 1g-views
+	$(MAKE) signoff-layout DESIGN_CONFIG=$(DESIGN)_1g FINAL=$(GRADE_FINAL) SCAN_CHAINS=$(GRADE_BUILD)/finish/scan_chains.tsv \
+	  CHECKS=$(GRADE_DIR)/checks EXTRA_CHECKS=signoff-count-placement

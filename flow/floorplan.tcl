@@ -30,12 +30,17 @@ foreach inst [$block getInsts] {
 # Solve for the outline height
 # The placeable area is the core less the part of the keep-out that lies in it,
 # a quadratic in the die height H for a fixed aspect ratio and core margin.
-set needed [expr {($cell_area + $macro_area) / $core_utilization}]
+# A grade that takes over another release's slot gives the height instead.
 set margin $core_margin
-set a [expr {$aspect_ratio - $keepout_fraction ** 2}]
-set b [expr {-(2 * $margin * ($aspect_ratio + 1) - 2 * $keepout_fraction * $margin)}]
-set c [expr {3 * $margin ** 2 - $needed}]
-set height [expr {(-$b + sqrt($b ** 2 - 4 * $a * $c)) / (2 * $a)}]
+if {[info exists outline_height]} {
+  set height $outline_height
+} else {
+  set needed [expr {($cell_area + $macro_area) / $core_utilization}]
+  set a [expr {$aspect_ratio - $keepout_fraction ** 2}]
+  set b [expr {-(2 * $margin * ($aspect_ratio + 1) - 2 * $keepout_fraction * $margin)}]
+  set c [expr {3 * $margin ** 2 - $needed}]
+  set height [expr {(-$b + sqrt($b ** 2 - 4 * $a * $c)) / (2 * $a)}]
+}
 
 # Round the outline to whole rows and sites
 set row_height 0.27

@@ -69,12 +69,15 @@ rm -f build/ci/*.status
 step model python3 -m unittest discover -s model/tests
 step eco-tree make eco-tree
 step fix-tree make fix-tree
+step 1g-tree make 1g-tree
 background function signoff_step build/ci/function.verdict.log signoff/pickering_pec.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 background eco-function signoff_step build/ci/eco_function.verdict.log signoff/pickering_pec_eco.toml \
   --only design,bench --out build/signoff/ci-eco-function
 background fix-function signoff_step build/ci/fix_function.verdict.log signoff/pickering_pec_fix.toml \
   --only design,bench --out build/signoff/ci-fix-function
+background 1g-function signoff_step build/ci/1g_function.verdict.log signoff/pickering_pec_1g.toml \
+  --only design,bench --out build/signoff/ci-1g-function
 background mutant-proofs make mutant-proofs
 background fix-proofs make fix-proofs
 step flow make ci-flow
@@ -82,6 +85,7 @@ wait
 collect function
 collect eco-function
 collect fix-function
+collect 1g-function
 collect mutant-proofs
 collect fix-proofs
 step faults make faults
