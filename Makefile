@@ -22,7 +22,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON)
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(FLOW_COMMON)
 PDN_INPUTS := flow/pdn.tcl $(FLOW_COMMON)
-PLACE_INPUTS := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
+PLACE_INPUTS := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS)) $(GRADE_PLACE_INPUTS)
 CTS_INPUTS := flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
 ROUTE_INPUTS := flow/route.tcl $(FLOW_COMMON) $(sort $(CONSTRAINTS))
 FINISH_INPUTS := flow/finish.tcl flow/lef_keepout.tcl flow/scan.tcl $(FLOW_COMMON)
@@ -100,7 +100,7 @@ ci:
 
 # Flow through global placement with its checks, as CI runs it
 ci-flow: place
-	$(MAKE) check-constraints check-floorplan early
+	$(MAKE) check-constraints check-floorplan check-slot early
 
 check-constraints:
 	MODE=func DATABASE=$(PLACED) $(OPENROAD) scripts/check_constraints.tcl
@@ -374,9 +374,9 @@ GRADE_SETTINGS := grade/1g/settings.tcl
 GRADE_PATCH_DIRS := eco eco/fix grade/1g
 GRADE_PATCHES := $(foreach folder,$(GRADE_PATCH_DIRS),$(sort $(wildcard $(folder)/*.patch)))
 GRADE_TREE_INPUTS := $(GRADE_PATCHES) scripts/eco_tree.sh scripts/grade_tree.sh design.json $(TREE_SOURCES)
-GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) -f $(CURDIR)/Makefile
+GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) -f $(CURDIR)/Makefile GRADE_PLACE_INPUTS="flow/slot.tcl flow/spares.tcl $(SLOT)"
 
-.PHONY: 1g-tree 1g-synth 1g-floorplan 1g-pdn 1g-place 1g-cts 1g-route 1g 1g-views signoff-1g
+.PHONY: 1g-tree 1g-check-slot 1g-synth 1g-floorplan 1g-pdn 1g-place 1g-cts 1g-route 1g 1g-views signoff-1g
 
 $(GRADE_DIR)/tree.sha: FORCE
 	@scripts/stamp.sh $@ $(GRADE_TREE_INPUTS)
@@ -393,9 +393,28 @@ $(GRADE_TREE)/design.rebased.json: $(GRADE_DIR)/tree.sha
 
 1g: 1g-route
 
+# The grade's routed layout in release 1.2's slot
+1g-check-slot: 1g-tree
+	$(GRADE_MAKE) check-slot SLOT_LAYOUT=build/$(DESIGN)/route/final.odb
+
 1g-views: 1g-tree
 	$(GRADE_MAKE) views
 
 signoff-1g: 1g-views
 	$(MAKE) signoff-layout DESIGN_CONFIG=$(DESIGN)_1g FINAL=$(GRADE_FINAL) SCAN_CHAINS=$(GRADE_BUILD)/finish/scan_chains.tsv \
-	  CHECKS=$(GRADE_DIR)/checks EXTRA_CHECKS=signoff-count-placement
+	  CHECKS=$(GRADE_DIR)/checks EXTRA_CHECKS="signoff-count-placement check-slot" SLOT_LAYOUT=$(GRADE_FINAL)
+
+# Slot of release 1.2, which the speed grade must fit, committed
+# The slot is read from release 1.2's routed database as it stands, which is
+# not rebuilt for it. check-slot holds a layout (SLOT_LAYOUT, a database or a
+# DEF) to the slot or to another layout (SLOT_REFERENCE).
+SLOT := grade/slot.tsv
+SLOT_LAYOUT ?= $(PLACED)
+SLOT_REFERENCE ?= $(SLOT)
+.PHONY: slot check-slot
+
+slot:
+	DATABASE=$(FIX_FINAL) OUTPUT=$(SLOT) $(OPENROAD) scripts/slot_extract.tcl
+
+check-slot:
+	LAYOUT=$(SLOT_LAYOUT) REFERENCE=$(SLOT_REFERENCE) $(OPENROAD) scripts/check_slot.tcl

@@ -15,12 +15,24 @@ set_dont_use $dont_use_cells
 swap_scan_flops
 
 # Place cells with the pins free, then the pins beside their cells
-global_placement -skip_io -density $place_density
-constrain_pins
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# A grade in another release's slot takes that release's pins as they are.
+if {[info exists slot_file]} {
+  source flow/slot.tcl
+  place_slot_pins $slot_file
+} else {
+  global_placement -skip_io -density $place_density
+  constrain_pins
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 # Place for timing
 global_placement -timing_driven -density $place_density
+
+# Add the spare cells of a grade that has them
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+  insert_spare_cells
+}
 
 # Stitch the scan chains by location
 stitch_scan_chains $out_dir/scan_chains.tsv

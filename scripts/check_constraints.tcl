@@ -43,6 +43,8 @@ require {[llength $problems] == 0} "$mode mode has no loop and no broken generat
 set untimed {}
 foreach problem [sta::check_timing_cmd 0 1 0 1 1 0 0] {
   foreach name [lrange $problem 1 end] {
+    # Skip spare flops, whose clock is tied low
+    if {[string match spare_*_flop*/CLK $name]} continue
     set pin [sta::find_pin $name]
     if {$pin ne "NULL" && [llength [find_timing_paths -to $pin -path_delay min_max]] > 0} continue
     lappend untimed $name
