@@ -393,12 +393,22 @@ $(GRADE_TREE)/design.rebased.json: $(GRADE_DIR)/tree.sha
 
 1g: 1g-route
 
+# Release 1.2's proofs on the grade's RTL
+.PHONY: 1g-proofs
+1g-proofs: 1g-tree
+	scripts/fix_proofs.sh $(GRADE_TREE)/rtl build/1g_proofs
+
 # The grade's routed layout in release 1.2's slot
 1g-check-slot: 1g-tree
 	$(GRADE_MAKE) check-slot SLOT_LAYOUT=build/$(DESIGN)/route/final.odb
 
+# Hand-off views, with the list of spare cells
 1g-views: 1g-tree
 	$(GRADE_MAKE) views
+	$(MAKE) $(GRADE_BUILD)/finish/spare_cells.tsv
+
+$(GRADE_BUILD)/finish/spare_cells.tsv: $(GRADE_FINAL) scripts/spare_cells.tcl
+	DATABASE=$(GRADE_FINAL) OUTPUT=$@ $(OPENROAD) scripts/spare_cells.tcl
 
 signoff-1g: 1g-views
 	$(MAKE) signoff-layout DESIGN_CONFIG=$(DESIGN)_1g FINAL=$(GRADE_FINAL) SCAN_CHAINS=$(GRADE_BUILD)/finish/scan_chains.tsv \

@@ -80,6 +80,7 @@ background 1g-function signoff_step build/ci/1g_function.verdict.log signoff/pic
   --only design,bench --out build/signoff/ci-1g-function
 background mutant-proofs make mutant-proofs
 background fix-proofs make fix-proofs
+background 1g-proofs make 1g-proofs
 step flow make ci-flow
 wait
 collect function
@@ -88,6 +89,7 @@ collect fix-function
 collect 1g-function
 collect mutant-proofs
 collect fix-proofs
+collect 1g-proofs
 step faults make faults
 
 echo "ci: failed steps: ${failures[*]:-none}"
