@@ -736,3 +736,378 @@ are listed as exceptions.
    * - Every frozen limit
      - as the frozen design
      - ``signoff run signoff/pickering_pec_fix.toml``
+
+Speed grade 1.0 GHz (release 2.0)
+---------------------------------
+
+Release 2.0 is a second speed grade of the block, for links that run at
+8.0 GBd. It has the function of release 1.2 and is implemented anew from
+synthesis as level ``pickering_pec_1g`` (configuration
+``signoff/pickering_pec_1g.toml``, build folder ``build/pickering_pec_1g``),
+in the outline, pins and keep-out of release 1.2, so it takes the same place
+in the chip. Releases 1.0 to 1.2 stay buildable and signed off from the same
+checkout.
+
+Clock
+~~~~~
+
+``core_clk`` is the symbol rate times four bits, over a 32-bit word:
+8.0 GBd x 4 bits / 32 bits = 1.0 GHz, a period of 1.000 ns. A link still
+carries one word per cycle, now 32 Gb/s. The block keeps its uncertainty of
+32 ps for setup and 8 ps for hold. ``apb_clk`` and both clocks in scan shift
+stay at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - ``core_clk``
+     - 937.5 MHz (1066.6 ps)
+     - 1.0 GHz (1000 ps)
+   * - Symbol rate and data rate per link
+     - 7.5 GBd, 30 Gb/s
+     - 8.0 GBd, 32 Gb/s
+   * - ``apb_clk``, scan shift
+     - 100 MHz
+     - 100 MHz
+   * - Uncertainty, setup and hold
+     - 32 ps, 8 ps
+     - 32 ps, 8 ps
+   * - Port skew at the port registers
+     - at most 53.3 ps
+     - at most 50.0 ps (5% of the period)
+   * - PHY symbol ports, left inside the block
+     - 1066.6 - 375 - 32 = 660 ps
+     - 1000 - 375 - 32 = 593 ps
+   * - AXI4-Stream ports, left inside the block
+     - 1066.6 - 530 - 32 = 505 ps
+     - 1000 - 530 - 32 = 438 ps
+   * - APB, left inside the block
+     - 5.47 ns
+     - 5.47 ns
+   * - Macro power for the IR analysis (256x64, 256x128, 64x64)
+     - 2.0, 3.0 and 1.2 mW
+     - 2.13, 3.20 and 1.28 mW
+
+The outside budgets stay at 375, 530 and 4,500 ps, because the delays of the
+PHY and of the host fabric do not shrink with the block's clock. The whole
+cut of 66.6 ps therefore falls on the paths inside the block.
+
+Everything else stays as in release 1.2: the function, which the locked
+testbench and its patches fix, the die and core, the keep-out and the layers
+that it blocks, the pins and their order, the landing points of the chip
+grid, signals on M1 to M7, and every other target (setup at SS with 5% OCV,
+hold at SS and FF, SLVT at most 28% of cells, static IR drop at most 3% per
+rail, clock pin slew at TT at most 60 ps, one word per cycle on each link and
+at most 100,000 cells). Macro placement, the block's own power grid and
+everything inside the core may be redesigned for the shorter period.
+
+The RTL may change for timing only where the locked testbench passes
+unchanged. Such a change is a patch on top of the defect fix's patches, which
+make applies to a copy of the sources.
+
+Decoder latency
+~~~~~~~~~~~~~~~
+
+The decoder keeps its pipeline of 25 cycles. The testbench checks exactly
+25 cycles, and the locked goal allows at most 27. The 25 cycles take 26.67 ns
+at 937.5 MHz and 25.0 ns at 1.0 GHz. A decoder path that misses must
+therefore be fixed by placement, sizing or logic restructured within its own
+stage, never by a further stage.
+
+Starting utilization and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core and keep-out are release 1.2's, so the starting utilization
+follows from the netlist and is not solved for. Synthesis at 1.000 ns gives
+the same netlist as release 1.2's own synthesis (79,341 cells, 10,947.3 um2
+of cell area), because the mapping script optimizes for delay whatever the
+target. With the 20 macros (14,981.1 um2) it fills 53.16% of the placeable
+area at the floorplan, against 51.88% for release 1.0.
+
+The grade carries spare cells for metal-only fixes. They are added after
+global placement, one group at each point of an 8 by 8 grid over the core,
+and a group is left out where its grid cell lies wholly in the keep-out. Each
+group sits at the free site nearest its grid point, clear of the macros and
+their halo.
+
+.. list-table:: Spare cell group
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Kind
+     - Cell
+     - Per group
+   * - Inverter
+     - ``INVx1``
+     - 2
+   * - NAND and NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+   * - AND-OR and OR-AND
+     - ``AO21x1``, ``AO22x1``, ``OA21x2``
+     - 1 each
+   * - Exclusive OR
+     - ``XOR2x2``
+     - 1
+   * - Buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1 each
+   * - Flip-flop
+     - ``DFFHQNx1``
+     - 1
+   * - Tie-low
+     - ``TIELOx1``
+     - 1
+
+The kit has no multiplexer cell, so a 2:1 multiplexer is made from a group's
+``AO22x1`` and its second inverter on the select. All cells are of the LVT
+flavour, which the flow gives to flops, ties and clock buffers.
+
+Every input of a group, the flop's D and clock included, is tied to the
+group's own tie-low cell, and the outputs are left open. The gates, buffers,
+tie cells and tie nets are marked dont_touch, so that repair never reuses or
+removes them. The flops are not, because a dont_touch flop can stop the clock
+tree builder. A spare flop has no scan input, so it stays out of the scan
+chains, and its tied clock keeps it off the clock tree. The spares are in the
+layout netlist and the GDS, so LVS sees them as placed. They have no output
+load, so they add no logic for equivalence. The constraint check skips the
+spare flops' clock pins, which are constant by design.
+
+With 62 groups (grid cells 6_7 and 7_7 lie in the keep-out), the spares are
+744 cells and 77.7 um2, 0.16 points of the starting utilization (53.32%
+with them). The list of spare cells, with their positions and tie nets, is
+written with the hand-off views (``spare_cells.tsv``).
+
+Timing budget at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget below gives the setup slack that the released layouts would have
+at 1.000 ns with nothing else changed. It was measured by
+``scripts/timing_budget.tcl`` at SS on the routed database and the extracted
+SS parasitics of release 1.0 (the frozen layout of runs record 06) and of
+release 1.2 (runs record 11), with the functional constraints and
+``core_clk_period`` set to 1000, the clock tree propagated and the port
+budgets taken from the mean clock arrival as in sign-off. At the released
+1066.6 ps the same script reads +75.7 ps and +66.1 ps, the recorded sign-off
+figures of the two releases. To measure a layout, run from the top of the
+checkout:
+
+.. code-block:: text
+
+   DATABASE=<route/final.odb> SPEF=<finish/pickering_pec_ss.spef> \
+   SDC=<functional constraints> OUTPUT=<table.tsv> \
+   openroad -no_init -no_splash -exit -threads 2 scripts/timing_budget.tcl
+
+The script writes one row for each group: its endpoints, how many fail and
+how many come within 20 ps, the worst slack, and the worst path's start, end
+and delay split as ``report_checks`` gives it. It fails if a group or one of
+its name patterns matches nothing, if an input file is missing, or if a
+failing endpoint or the block's worst path falls in no group. A path belongs
+to the first group in the table that it matches.
+
+.. list-table:: Setup slack at SS and 1.000 ns, nothing else changed
+   :header-rows: 1
+   :widths: 16 30 11 11 32
+
+   * - Group
+     - Paths
+     - Release 1.0
+     - Release 1.2
+     - Planned fix
+   * - ``ref_gates``
+     - ``ref_tdata``, ``ref_tvalid``, ``ref_tlast`` to clock-gate enables
+       (the loader's beat gates)
+     - +9.1 ps
+     - -0.5 ps (2 failing)
+     - Placement of the loader beside its pins, with useful skew on the
+       beat gates as the reserve (below)
+   * - ``ref_inputs``
+     - The same ports to registers
+     - +51.6 ps
+     - +4.3 ps
+     - The same placement. Release 1.1's buffer chain is not carried over
+   * - ``ref_outputs``
+     - Registers to ``ref_tready``
+     - +64.2 ps
+     - +61.0 ps
+     - None
+   * - ``evt_inputs``
+     - ``evt_tready`` to registers
+     - +20.7 ps
+     - +17.8 ps
+     - Sizing of the event queue's count logic within the SLVT share
+       (below)
+   * - ``evt_outputs``
+     - Registers to ``evt_tdata``, ``evt_tvalid``, ``evt_tlast``
+     - +21.8 ps
+     - +26.1 ps
+     - None
+   * - ``phy_inputs``
+     - ``phy_dl_rx_*``, ``phy_ul_rx_*`` to registers
+     - +237.8 ps
+     - +233.9 ps
+     - None
+   * - ``phy_outputs``
+     - Registers to ``phy_dl_tx_*``, ``phy_ul_tx_*``
+     - +321.9 ps
+     - +339.3 ps
+     - None
+   * - ``reset_fanout``
+     - Synchronized core reset to registers and clock-gate enables
+     - +63.9 ps
+     - +31.5 ps
+     - None
+   * - ``ribm``
+     - Into ``pec_dec_ribm`` (the Berlekamp-Massey loop)
+     - +145.3 ps
+     - +130.5 ps
+     - None
+   * - ``chien_forney``
+     - Into ``pec_dec_chien`` and ``pec_dec_forney``
+     - +107.4 ps
+     - +84.8 ps
+     - None
+   * - ``syndrome``
+     - Into ``pec_dec_syndrome``
+     - +347.6 ps
+     - +339.6 ps
+     - None
+   * - ``crc``
+     - Into the registers behind ``pec_crc16_word``, ``pec_crc8`` and
+       ``pec_asm_crc``
+     - +199.5 ps
+     - +161.2 ps
+     - None
+   * - ``compare``
+     - Into ``pec_asm_compare``
+     - +104.1 ps
+     - +97.2 ps
+     - None
+   * - ``clock_gates``
+     - Registers to the other clock-gate enables
+     - +189.8 ps
+     - +167.9 ps
+     - None
+   * - ``macros``
+     - Into and out of the macro pins
+     - +122.8 ps
+     - +120.7 ps
+     - None
+   * - ``crossings``
+     - ``apb_clk`` to ``core_clk`` and back, bounded by one destination
+       period
+     - +674.8 ps
+     - +607.4 ps
+     - None
+   * - ``resets``
+     - ``core_rst_n``, ``apb_rst_n``, bounded by one ``core_clk`` period
+     - +282.8 ps
+     - +299.8 ps
+     - None
+   * - ``scan_ports``
+     - ``scan_in`` and ``scan_out`` in the functional mode
+     - +244.1 ps
+     - +232.2 ps
+     - None
+   * - ``apb``
+     - ``apb_clk`` to ``apb_clk``
+     - +4602.8 ps
+     - +3900.2 ps
+     - None
+   * - ``core_other``
+     - Every other ``core_clk`` path
+     - +170.4 ps
+     - +121.7 ps
+     - None
+
+Every ``core_clk`` group loses 66.6 ps against the released period, and the
+APB paths keep their slack. Only the two stream input groups fail or come
+within 20 ps. The Berlekamp-Massey loop, the decoder's planned critical path,
+keeps more than 130 ps on both layouts.
+
+Stream input to the beat gates
+""""""""""""""""""""""""""""""
+
+The worst path of every release runs from ``ref_tvalid`` to the enable of
+``u_reassembler.u_loader.u_beat_gate.u_icg_13``. Of the 438 ps that the
+budget leaves inside the block, the clock gate takes a setup of 66 ps, and
+its clock arrives 73 to 78 ps before the register that the port budget counts
+from, because a gate stands one gate delay above the registers that it
+clocks. The rest is the data path:
+
+.. list-table:: ``ref_tvalid`` to the beat gate at 1.000 ns, in ps
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0
+     - Release 1.2
+   * - Left inside the block
+     - 438.00
+     - 438.00
+   * - Gate clock ahead of the budget's reference register
+     - 72.55 (321.27 - 248.72)
+     - 78.02 (333.81 - 255.79)
+   * - Clock gating setup (``ICGx4``)
+     - 65.85
+     - 65.78
+   * - Data path over 8 cells
+     - 290.46, of which 38.0 in wires
+     - 294.67, of which 40.6 in wires
+   * - Slack
+     - +9.14
+     - -0.48
+
+``ref_tvalid`` enters the south edge at x = 191.7 um, and the 14 beat gates
+stand among their write registers between the reference banks, at y = 110 to
+138 um, 167 um away. The path passes the port buffer, the reset gate of the
+valid, a ``BUFx3`` that drives the wire north (75 to 77 ps with its wire),
+the take and enable logic, and three buffers that spread the enable over the
+14 gate copies. The released layouts were sized for 1066.6 ps, so the first
+fix is a new implementation at 1.000 ns, whose repair sizes this path and
+gives it SLVT cells within the share. If that leaves the path within 20 ps,
+the next fix is placement. The loader, its take and enable
+logic, its beat gates and its write registers are placed south of the
+reference banks, beside the ``ref_t*`` pins (x = 188.6 to 248.7 um), so that
+the port paths stay short. The 128-bit write then leaves from registers and
+crosses to the banks within a full cycle. The worst of those paths in release
+1.2, in the ``macros`` group, has +120.7 ps over 45 um, and the placement
+must keep them positive over the longer distance. The same placement also
+serves ``ref_inputs``. In release 1.2 its worst path is ``ref_tdata[124]``,
+which still carries the five buffers that release 1.1's repair put on a 214
+um route (runs record 11). A new implementation does not carry them, and on
+release 1.0 the worst of the group is +51.6 ps.
+
+If placement too leaves the beat gates within 20 ps, the clock tree hangs
+them up to 20 ps later. This useful skew is taken from the early gate clock
+above. A later gate clock gives the enable that much more time, and the
+``ref_tdata`` paths into the write registers gain the same, since those
+registers are clocked through the gates. The write to the banks loses it, and
+so does hold from the ``ref_t*`` inputs, whose outside minimum is 0 ps, so
+you must check hold at SS and FF again after such a change.
+
+Event stream ready
+""""""""""""""""""
+
+``evt_tready`` reaches ``u_reassembler.u_events.count[0]`` over 18 um, so
+distance plays no part. Of its 344.8 ps of data path in release 1.2, 340.6 ps
+are the delays of the port's driver and of 7 cells: the port buffer, the
+reset gate of the ready, the AND that forms the pop, a ``BUFx2`` that spreads
+the pop (70.9 ps), and the count's adder, two ``XNOR2`` gates (77.4 and 45.4
+ps) and the synchronous reset. The planned fix is sizing within the SLVT
+share. The cone of a few cells takes stronger cells and SLVT, out of a share
+of which release 1.2 uses 13.86%. Should that not give 20 ps, the count can
+take both of its next values before the pop is known and select with it. That
+is an RTL change that keeps the function, patched as above and checked by the
+unchanged testbench.
+
+What was not measured
+"""""""""""""""""""""
+
+The budget is a setup check at SS on layouts built for 1066.6 ps. It does not
+say what placement, the clock tree and repair will do at 1.000 ns, and it
+does not cover hold, slew or the scan shift mode. Every figure through a
+macro is an estimate, because the macros have typical views only.
