@@ -393,6 +393,11 @@ $(GRADE_TREE)/design.rebased.json: $(GRADE_DIR)/tree.sha
 
 1g: 1g-route
 
+# Constraints of the grade against its limits, on its synthesized netlist
+.PHONY: 1g-early
+1g-early: 1g-synth
+	signoff run signoff/$(DESIGN)_1g.toml --early $(GRADE_BUILD)/synth/$(DESIGN).v
+
 # Release 1.2's proofs on the grade's RTL
 .PHONY: 1g-proofs
 1g-proofs: 1g-tree

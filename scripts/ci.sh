@@ -81,6 +81,7 @@ background 1g-function signoff_step build/ci/1g_function.verdict.log signoff/pic
 background mutant-proofs make mutant-proofs
 background fix-proofs make fix-proofs
 background 1g-proofs make 1g-proofs
+background 1g-early make 1g-early
 step flow make ci-flow
 wait
 collect function
@@ -90,6 +91,7 @@ collect 1g-function
 collect mutant-proofs
 collect fix-proofs
 collect 1g-proofs
+collect 1g-early
 step faults make faults
 
 echo "ci: failed steps: ${failures[*]:-none}"
