@@ -359,3 +359,162 @@ for ``apb_psel``).
      - The first three are corrected. The format-error behaviour stays an
        open item of the specification.
      - Reading of the documents
+
+Speed grade 1.0 GHz
+-------------------
+
+The plan of release 2.0 (the specification's "Speed grade 1.0 GHz" section)
+was read against the requirements, the specification and the grade's limits
+alone, before the first layout was judged. The commonest cases came first:
+port paths whose picosecond budgets now leave less of the cycle, the
+``apb_clk`` crossings at the new period, hold at FF with a new tree, IR drop,
+scan shift, the locked testbench at 1.0 ns and the earlier releases' builds
+after the flow changes. The first five rows are the points that the plan's
+own review raised, and G1 to G14 are the findings of the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The worst path of every release, ``ref_tvalid`` to the loader's beat
+       clock gates, reads -0.5 ps on release 1.2's layout at 1.000 ns.
+     - High
+     - A new implementation at 1.000 ns, with placement beside the pins and
+       useful skew as the next steps (specification, timing budget).
+     - Setup sign-off at SS; ``scripts/timing_budget.tcl`` on the grade's
+       routed layout
+   * - P2
+     - The bench checks a decoder latency of exactly 25 cycles, so no stage
+       can be added to the decoder.
+     - Medium
+     - The decoder keeps its pipeline, and its paths keep more than 80 ps at
+       1.000 ns on both released layouts.
+     - Bench at 1.0 ns, ``bench_decoder_latency_cycles``
+   * - P3
+     - Macro power for the IR analysis must follow the clock.
+     - Medium
+     - The grade's limits scale it by 1000/937.5.
+     - Sign-off ``ir`` with the grade's limits
+   * - P4
+     - The outline is fixed, so the starting utilization follows from the
+       netlist and must be stated, with the area it is taken over.
+     - Medium
+     - The specification gives 53.16%, over the core less the part of the
+       keep-out that lies in it (48,771.6 um2), and 53.32% with the spares.
+     - ``outline.txt`` of the grade's floorplan; ``make
+       signoff-utilization``
+   * - P5
+     - Goals must show that the bench reaches the fixed cases at 1.0 ns.
+     - Medium
+     - The grade's configuration holds the locked goals and the tighter
+       bounds of release 1.2 (72 comparisons, 121 long setups), and the
+       specification lists the bench's figures at 1.0 ns.
+     - Sign-off ``goals``; CI runs the bench at 1.0 ns
+   * - G1
+     - The beat gates' enable comes from the port through 8 cells over
+       167 um, and the gate's early clock and setup take 144 ps of the
+       438 ps. Moving the loader costs the bank write its margin.
+     - High
+     - Not taken while the new implementation meets setup: repair sizes the
+       path at 1.000 ns (the first layout reads +11.8 ps after the tree and
+       +23.7 ps at global route). An RTL change that takes ``ref_tvalid``
+       off the gate enables stays the reserve.
+     - Setup sign-off at SS; budget rerun on the grade's layout
+   * - G2
+     - Useful skew on the beat gates moves the port registers behind them,
+       against a port skew limit of 50.0 ps, and costs hold on ``ref_t*``.
+     - Medium
+     - Not used. Release 1.2's port skew is 26.6 ps.
+     - Sign-off port skew and hold
+   * - G3
+     - A new tree and more SLVT can break hold on short port paths at FF.
+     - Medium
+     - Hold is repaired at SS and FF with the flow's margin of 25 ps, and
+       the grade's hold at both corners is stated beside the flow's own
+       extraction.
+     - Sign-off hold at SS and FF in both modes
+   * - G4
+     - ``evt_outputs`` and ``reset_fanout`` come within 32 ps on one
+       released layout and have no planned fix.
+     - Low
+     - They are read again on the grade's routed layout.
+     - ``scripts/timing_budget.tcl`` on the grade
+   * - G5
+     - The crossing bounds must follow the period, and no synchronizer
+       MTBF is given at 1.0 GHz.
+     - Low
+     - The bounds are written from ``core_clk_period``. The MTBF is not
+       computed, since the kit gives no flop resolution data, and stays
+       open.
+     - Sign-off ``crossings`` and ``exceptions``
+   * - G6
+     - Cell activity for the IR analysis must come from a 1.000 ns run.
+     - Low
+     - Sign-off runs the workload at the first clock of the grade's design
+       description, 1.0 ns.
+     - Sign-off ``power`` and ``ir``
+   * - G7
+     - The spare flops are on no scan chain, and a metal-only fix that uses
+       one adds an unscanned register.
+     - Medium
+     - Accepted and stated as the one exemption besides the reset
+       synchronizers. A fix that uses a spare flop must say so in its
+       record.
+     - ``scripts/check_floorplan.tcl`` (spares excluded by name); scan
+       shift simulation
+   * - G8
+     - One tie cell drives 22 spare inputs, and the ECO scripts' sweep of
+       cells that drive nothing would remove the spare flops.
+     - Low
+     - The fanout is judged by sign-off. Excluding spares from the sweep is
+       left to the first ECO of the grade, which must do it.
+     - Sign-off ``electrical``; open for the ECO scripts
+   * - G9
+     - Changes to shared floorplan and placement scripts can move release
+       1.0, on which releases 1.1 and 1.2 are built.
+     - High
+     - The grade's steps run only where its settings are given. Release
+       1.0's floorplan and placement were rebuilt with the changed scripts
+       and their DEFs are byte-identical to the released ones, and the ECO
+       levels' own scripts are unchanged.
+     - Runs record 12; ``make signoff`` of the four levels
+   * - G10
+     - The locked die area alone does not hold the grade to release 1.2's
+       pins, keep-out and landing points.
+     - High
+     - ``make check-slot`` compares the layout with the slot taken from
+       release 1.2's routed database, and fails on a pin moved by one
+       track.
+     - Grade's sign-off (``signoff-1g``); fault test
+       ``slot_moved_pin``
+   * - G11
+     - At 1000 and 10,000 ps every ``apb_clk`` edge keeps one phase to
+       ``core_clk``, where release 1.2's ratio gave several.
+     - Medium
+     - The locked bench fixes the clock phases, so the grade is simulated
+       at one phase, each ``apb_clk`` rising edge 40 ps ahead of a
+       ``core_clk`` rising edge. Stated as a limit of the verification.
+     - Open
+   * - G12
+     - The interface gives the reset minimum and other figures in
+       ``core_clk`` cycles of 937.5 MHz.
+     - Low
+     - The interface gives the grade's values beside them.
+     - Reading of the documents
+   * - G13
+     - A tree built to 60 ps at TT may read higher at SS.
+     - Medium
+     - The clock slew script checks every tree pin against the constraints'
+       clock-path limit at SS, TT and FF in both modes, as for release 1.2.
+     - ``make signoff-clocks``
+   * - G14
+     - The count registers' placement target is not in the grade's limits.
+     - Low
+     - It applies, and the grade's sign-off runs it.
+     - ``make signoff-count-placement``

@@ -21,7 +21,7 @@ bit *n*. ``LINKS`` is 2. Every functional port except the APB ports is timed by
      - Meaning
    * - ``core_clk``
      - in
-     - 937.5 MHz (1066.6 ps)
+     - 937.5 MHz (1066.6 ps), 1.0 GHz (1000 ps) in release 2.0
    * - ``core_rst_n``
      - in
      - Core reset, active low, asserted asynchronously
@@ -838,7 +838,7 @@ of every crossing are held in reset while either reset is asserted.
      - As for each, and the core loads the reset values
 
 Minimum length: each reset must stay asserted for at least 4 ``apb_clk``
-periods (40 ns, 38 ``core_clk`` cycles). This covers the two-stage
+periods (40 ns, 38 ``core_clk`` cycles, 40 in release 2.0). This covers the two-stage
 synchronizers of both domains, the synchronous clear of every register,
 registers behind closed clock gates (the synchronized reset opens every gate),
 and any handshake in progress between the domains.

@@ -826,7 +826,8 @@ follows from the netlist and is not solved for. Synthesis at 1.000 ns gives
 the same netlist as release 1.2's own synthesis (79,341 cells, 10,947.3 um2
 of cell area), because the mapping script optimizes for delay whatever the
 target. With the 20 macros (14,981.1 um2) it fills 53.16% of the placeable
-area at the floorplan, against 51.88% for release 1.0.
+area at the floorplan, against 51.88% for release 1.0. The placeable area is
+the core less the part of the keep-out that lies in it, 48,771.6 um2.
 
 The grade carries spare cells for metal-only fixes. They are added after
 global placement, one group at each point of an 8 by 8 grid over the core,
@@ -881,6 +882,73 @@ With 62 groups (grid cells 6_7 and 7_7 lie in the keep-out), the spares are
 744 cells and 77.7 um2, 0.16 points of the starting utilization (53.32%
 with them). The list of spare cells, with their positions and tie nets, is
 written with the hand-off views (``spare_cells.tsv``).
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade is held to every limit of release 1.2 at the new period, and to
+the goals that show the bench reaching the fixed cases. The bench is release
+1.2's, unchanged, and runs at 1.0 ns because sign-off gives it the period of
+the grade's first clock. It fails a run itself if a counter check or a kind
+of long setup is missing. The figures below come from its ten runs at
+1.0 ns (``signoff run signoff/pickering_pec_1g.toml --only design,bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 18 16
+
+   * - Target
+     - Limit
+     - Bench at 1.0 ns
+     - Measured by
+   * - Words per 1000 cycles on each link
+     - at least 1000
+     - 1000
+     - ``bench_link_words_per_kcycle``
+   * - Decoder latency
+     - at most 27 cycles
+     - 25
+     - ``bench_decoder_latency_cycles``
+   * - Dropped records left uncounted or counted twice, every run
+     - 0
+     - 0
+     - ``bench_max_evt_dropped_undercount``, ``bench_min_evt_dropped_undercount``
+   * - Accesses performed more than once, every run
+     - 0
+     - 0
+     - ``bench_max_apb_repeated_accesses``
+   * - Per-channel count mismatches, every run
+     - 0
+     - 0
+     - ``bench_max_channel_count_mismatches``
+   * - Per-channel comparisons, every run
+     - at least 72
+     - 72
+     - ``bench_min_channel_counts_compared``
+   * - Uncorrectable codewords and retransmissions counted by channel
+     - at least 1 of each in some run
+     - 25 and 59
+     - ``bench_max_channel_uncorrectable_counted``,
+       ``bench_max_channel_retransmissions_counted``
+   * - Cycles of two drops beyond the old backlog
+     - at least 16 in some run
+     - 55
+     - ``bench_max_evt_double_drop_cycles``
+   * - Setup phases of two to four cycles on every kind of access
+     - at least 121 in some run
+     - 121
+     - ``bench_max_apb_long_setup_accesses``
+   * - Outline of release 1.2
+     - 52,170 to 52,180 um2
+     - 
+     - ``die_area_um2``, ``make check-slot``
+   * - Port skew at the port registers
+     - at most 50.0 ps
+     - 
+     - Sign-off ``clocks``
+
+The locked limits bound the comparisons and long setups at 18 and 4. The
+configuration adds the bench's own reach as above, as for release 1.2.
 
 Timing budget at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
