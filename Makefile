@@ -162,10 +162,15 @@ OWN_CHECKS := signoff-scan-shift signoff-reset-x signoff-slvt signoff-utilizatio
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff-frozen signoff-eco signoff-fix
+.PHONY: signoff-frozen signoff-eco signoff-fix signoff-1g
 
+# The speed grade is built after the three releases, whose detailed routes
+# would otherwise share the memory with its own.
 signoff:
-	$(MAKE) -k -j2 signoff-frozen signoff-eco signoff-fix
+	status=0; \
+	$(MAKE) -k -j2 signoff-frozen signoff-eco signoff-fix || status=1; \
+	$(MAKE) -k signoff-1g || status=1; \
+	exit $$status
 
 signoff-frozen: views
 	$(MAKE) signoff-layout
