@@ -38,7 +38,8 @@ if {[llength [all_clocks]] == 0} {
 }
 
 # Read the parasitics and list the drivers that they leave out
-# Unread inputs have no wire, so they are the only drivers allowed to lack one.
+# Unread inputs and outputs that drive no net, such as those of spare cells,
+# have no wire, so they are the only drivers allowed to lack one.
 if {[catch {read_spef $spef} message]} {
   refuse "$spef does not read: $message"
 }
@@ -56,15 +57,20 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
   refuse "cannot read the parasitic annotation report: [string range $report 0 200]"
 }
 set lacking {}
+set open_outputs 0
 foreach line [split $report "\n"] {
-  if {[regexp {^ (\S+)$} $line -> name] && $name ni $unread} {
-    lappend lacking $name
+  if {![regexp {^ (\S+)$} $line -> name] || $name in $unread} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+    incr open_outputs
+    continue
   }
+  lappend lacking $name
 }
 if {[llength $lacking] || [regexp {Found [1-9]\d* partially unannotated} $report]} {
   refuse "$spef leaves drivers without parasitics: [lrange $lacking 0 4]"
 }
-puts "every driver but the $count unread inputs has parasitics from [file tail $spef]"
+puts "every driver but [expr {$count - $open_outputs}] unread inputs and $open_outputs open outputs has parasitics from [file tail $spef]"
 
 # Report the worst slacks as read back
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
