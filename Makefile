@@ -217,6 +217,12 @@ signoff-utilization:
 signoff-count-placement:
 	scripts/signoff/database_check.sh count_placement $(FINAL)
 
+# Spare cells tied, placed and driving nothing
+.PHONY: signoff-spares
+signoff-spares:
+	mkdir -p $(CHECKS)
+	DATABASE=$(FINAL) OUTPUT=$(CHECKS)/spare_cells.tsv $(OPENROAD) scripts/spare_cells.tcl
+
 signoff-clocks:
 	scripts/signoff/clocks.sh $(CHECKS)/clocks $(FINAL) '$(SIGNOFF_PARASITICS)/{CORNER}.spef'
 
@@ -422,7 +428,7 @@ $(GRADE_BUILD)/finish/spare_cells.tsv: $(GRADE_FINAL) scripts/spare_cells.tcl
 
 signoff-1g: 1g-views
 	$(MAKE) signoff-layout DESIGN_CONFIG=$(DESIGN)_1g FINAL=$(GRADE_FINAL) SCAN_CHAINS=$(GRADE_BUILD)/finish/scan_chains.tsv \
-	  CHECKS=$(GRADE_DIR)/checks EXTRA_CHECKS="signoff-count-placement check-slot" SLOT_LAYOUT=$(GRADE_FINAL)
+	  CHECKS=$(GRADE_DIR)/checks EXTRA_CHECKS="signoff-count-placement check-slot signoff-spares" SLOT_LAYOUT=$(GRADE_FINAL)
 
 # Slot of release 1.2, which the speed grade must fit, committed
 # The slot is read from release 1.2's routed database as it stands, which is
