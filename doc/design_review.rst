@@ -516,5 +516,7 @@ own review raised, and G1 to G14 are the findings of the reading.
    * - G14
      - The count registers' placement target is not in the grade's limits.
      - Low
-     - It applies, and the grade's sign-off runs it.
+     - It applies, and the grade's sign-off runs it. The grade's placement
+       misses it (123.1 um), so the count registers need a placement region
+       in a new placement, which is still open.
      - ``make signoff-count-placement``

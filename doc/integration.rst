@@ -741,6 +741,42 @@ ps), its IR drop 2.27% and its power at TT 127.9 mW (127.4 mW). The earliest
 core sink is now one of the two new registers, whose clock copy hangs one
 level above the leaves.
 
+Speed grade 1.0 GHz
+-------------------
+
+Release 2.0 is a second speed grade for links at 8.0 GBd. It has release
+1.2's function and register map, so nothing changes for software, and it is
+placed and routed anew at a ``core_clk`` of 1.000 ns. It fits release 1.2's
+place in the chip: the outline, the pins with their layers and order, the
+monitor keep-out and the landing points of the chip grid are release 1.2's,
+and ``make check-slot`` holds the layout to them.
+
+What changes for the chip:
+
+- ``core_clk`` runs at 1.0 GHz (1000 ps). ``apb_clk`` and scan shift stay at
+  100 MHz, and every port budget keeps its picoseconds, so the chip's paths
+  outside the block are timed as before.
+- The timing models are the grade's own, written by the same steps from its
+  routed layout. The port skew at the port registers is 36.2 ps at SS,
+  against 50.0 ps allowed at this period, and the core clock's mean arrival
+  at SS is 299.3 ps (sign-off record of runs record 12).
+- The scan chains are the grade's own. Take the chain list from its views.
+- The block carries 62 groups of spare cells for metal-only fixes, listed
+  with their positions and tie nets in ``spare_cells.tsv`` beside the views.
+  Each group has two inverters, NAND2, NOR2, AO21, AO22, OA21, XOR2, two
+  buffers, a flip-flop and its own tie-low cell. The spare flip-flops are
+  on no scan chain.
+- The reset minimum of 40 ns is 40 ``core_clk`` cycles.
+
+The views of release 2.0 are built by ``make 1g-views`` under
+``build/pickering_pec_1g/tree/build/pickering_pec/finish``, with the same
+names as the other releases' views.
+
+The grade's static IR drop is 2.41% (16.9 mV) on the worse rail, at 135.6 mW
+with the macro powers scaled to 1.0 GHz (2.13, 3.20 and 1.28 mW), against
+2.27% for release 1.2. That leaves 0.59% of the 3% for the chip grid's own
+drop at the landing points when the grade is used.
+
 Hand-off views
 --------------
 

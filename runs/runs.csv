@@ -19,3 +19,7 @@ release_1_1_eco,2026-12-26,a5608c5,2,signoff,51.0,0,7.4,0,0,79633,13367.1,10_eco
 defect_eco_stage,2026-12-26,059ab02,2,route,65.9,0,0.9,,0,,,11_defect_eco.rst
 defect_eco_fix_stage,2026-12-26,059ab02,2,route,64.9,0,9.5,,0,,,11_defect_eco.rst
 release_1_2_record,2026-12-26,fd18651,2,signoff,66.1,0,9.5,,0,79692,13380.7,11_defect_eco.rst
+speed_grade_place,2026-12-26,7920e7b,2,placement,0.0,0,,,,,,12_speed_grade.rst
+speed_grade_cts,2026-12-26,7920e7b,2,cts,11.8,0,16.0,,,,,12_speed_grade.rst
+speed_grade_route,2026-12-27,7920e7b,2,route,33.6,0,15.8,0,0,,,12_speed_grade.rst
+speed_grade_record,2026-12-27,b8ebdff,2,signoff,33.2,0,15.8,0,0,79321,13492.9,12_speed_grade.rst
