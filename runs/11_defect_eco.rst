@@ -382,15 +382,63 @@ for hold, and neither is near the worst of its kind. This was explained, not red
 .. image:: images/defect_eco_congestion.png
    :alt: Routing congestion of release 1.2
 
+Release run
+-----------
+
+Before the release run, the locked files were copied into the project
+(``signoff lock`` passes on all 20) and committed alone (c0c5462). Two goals
+of the ECO levels were then set at what the bench is built to reach, 72
+per-channel comparisons in every run and 121 long setup phases in the
+registers run (b0fea05). Only sign-off reads them, and neither is a recorded
+figure. Nothing else that the three levels build or sign off from changed
+after the record run's inputs.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` then ran in a fresh clone of
+commit b0fea05, with ``build/`` a link to an empty folder under
+``/var/cache``, the locked files beside the clone and an empty home. It built
+release 1.0 from the RTL, the late change on it and the defect fix on that,
+with the flow's pinned thread counts (8 for detailed routing), and signed
+off each level against its record:
+
+.. code-block:: text
+
+   SIGNOFF PASS pickering_pec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pickering_pec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pickering_pec_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release 1.2 level compared 26 recorded figures, all within their
+bounds. The project's own scripts passed on all three layouts in the same
+run: scan shift, four-state reset, SLVT share, utilization, clock insertion
+delay and skew, the views read back, the timing models against flat timing,
+and on the ECO levels the counts' placement (38.0 um). The run took 4 h 43
+min, from 22:03 to 02:46.
+
+.. list-table:: Wall time of the release run, from 22:03 (file times in the clone's build folder)
+   :header-rows: 1
+
+   * - Level
+     - Build
+     - Sign-off and own scripts
+   * - Release 1.0
+     - 57 min (22:03 to 23:00)
+     - 44 min (23:00 to 23:44)
+   * - Release 1.1
+     - 1 h 46 min (22:53, on release 1.0's routed database, to 00:39)
+     - 43 min (00:39 to 01:22)
+   * - Release 1.2
+     - 1 h 38 min (00:29, on release 1.1's routed database, to 02:07)
+     - 39 min (02:07 to 02:46)
+
+The 1.0 GHz grade's runs (runs record 12) went beside it at a lower
+priority, so these times are longer than on an idle machine.
+
 Not run or not checked
 ----------------------
 
-- The release run that the project requires, one ``make signoff
-  SIGNOFF_FLAGS=--release`` of all three levels in a fresh clone with an
-  empty build folder, was not run. It takes about four and a half hours.
-  This record's figures come from the working build, in which make rebuilt
-  release 1.2 from release 1.1's routed database with the database itself
-  held (``make -o``), because release 1.1's script stamps had changed.
+- The figures above this section come from the working build, in which make
+  rebuilt release 1.2 from release 1.1's routed database with the database
+  itself held (``make -o``), because release 1.1's script stamps had
+  changed. The release run rebuilt every level from the RTL.
 - Release 1.1's fix stage was not run again with the new scripts.
 - Record 09's database no longer exists, so its buffering of
   ``ref_tdata[124]`` was not checked.

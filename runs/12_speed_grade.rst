@@ -149,7 +149,7 @@ Sign-off record
 The record was written in a run of its own on the working build (``make
 signoff-1g SIGNOFF_FLAGS=--record``, commit b8ebdff, at a lower priority
 than the release run beside it), and its figures are in
-``runs/signoff.csv``. Every check passed but one:
+``runs/signoff.csv``. In the first run every check passed but one:
 
 .. code-block:: text
 
@@ -192,8 +192,17 @@ passed too, with every register paired:
 So the spares are not the cause. The failing run differed only in its load:
 it ran at a lower priority beside the release run's ECO route and sign-off
 runs, with the machine's load near 24 on 15 cores. Why the comparison then left registers
-unpaired and reported their cones as different was not found. The record run
-was started again (below).
+unpaired and reported their cones as different was not found.
+
+The record run was then run again on the same build and commit, still at a
+lower priority beside the release run's last sign-off, and passed every
+check. Its figures equal the first run's, so ``runs/signoff.csv`` did not
+change:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2498 s
+   SIGNOFF PASS pickering_pec_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own scripts on the grade's layout:
 
@@ -274,8 +283,11 @@ Release run
 
 The release run of the grade alone, ``make signoff-1g
 SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder, was
-started twice beside the release run of the three earlier levels, and the
+started twice beside the release run of the three earlier levels. The
 kernel's out-of-memory killer stopped it both times, once in its detailed
 route and once in synthesis, while that run's ECO routes and sign-off runs
-took the memory. It was not run again, because a release run fails on the
-open ``rtl`` row in any case. The grade is therefore not released.
+held the memory. A run from an empty folder would take an estimated hour
+and three quarters on an idle machine, from this record's stage and sign-off
+times, which did not fit in the session after the record run, so the grade
+is not released. Its count registers also miss their placement target
+(above), which a release must meet.
