@@ -40,7 +40,9 @@ and the scan chain list:
    cmp place/scan_chains.tsv  (release 1.0)       CHAINS_SAME
 
 No other stage script of releases 1.0 to 1.2 changed, and the ECO levels'
-own scripts are untouched. The sign-off modes of the three releases moved
+own scripts are untouched. Two checks, which are no stage's input, changed
+as well: the constraint check skips the spare flops' tied clock pins, and the
+views check lets an output that drives no net go without parasitics (below). The sign-off modes of the three releases moved
 from the shared configuration into a file of their own, so that the grade
 can give its own functional constraints. Their configurations are otherwise
 unchanged. The release run of the three levels ran on commit b0fea05,
