@@ -602,8 +602,8 @@ downlink and uplink latencies add up to at most 512 cycles and ``UL_GAP`` is
 128 or less. A longer round trip still works, at a lower rate, because the
 generator then sends idle packets while its window is full.
 
-After a core reset the block ignores received traffic for 1024 cycles, so the
-PHY needs no flush.
+After a core reset the tracker discards received codewords and the generator
+ignores uplink words for 1024 cycles, so the PHY needs no flush.
 
 Scan
 ----

@@ -142,7 +142,8 @@ Receive framing
 
 The receiver takes a word only while ``phy_dl_rx_valid`` is high. A codeword
 starts at a word with ``phy_dl_rx_start`` high and is complete after 60 valid
-words with no further start among them. Valid words before the first start are
+words with no further start among them. Valid words outside a codeword, before
+the first start or after a complete codeword and before the next start, are
 ignored. A codeword is discarded, and counted as a framing error, when
 ``phy_dl_rx_valid`` falls inside it or a new start arrives before its 60th
 word. Cycles with ``phy_dl_rx_valid`` low between complete codewords are
@@ -261,6 +262,16 @@ wrapping from 65535 to 1. Payload byte j of line k is
 samples its registers when it begins a frame, so a change takes effect at the
 next frame start.
 
+A frame begins as soon as the last word of the previous frame has been made,
+ahead of the packets that carry it. The generator builds up to two packets
+ahead of the one being sent, and a frame end on a later channel can take a
+packet of its own, so up to three data packets can be sent between the
+beginning of a frame and the packet that carries its first frame start. With
+data packets sent back to back, a frame begins at most 243 cycles before
+that packet's codeword starts at ``phy_dl_tx_start``. Packets that are
+already built still go out after the link becomes quiet, the window fills or
+``GEN_EN`` is cleared, and a frame that has begun waits with them.
+
 Uplink message
 --------------
 
@@ -307,6 +318,16 @@ Generator rules:
 - At each codeword boundary it sends, in this order of priority: the oldest
   packet marked for replay, a new data packet if the window holds fewer than
   16 and the frame source has bytes, or an idle packet.
+- An uplink word counts for the choice of a codeword that starts at
+  ``phy_dl_tx_start`` 9 or more cycles after the word is at
+  ``phy_ul_rx_data``. A new data packet's number joins the window in that
+  choice, so a request that reaches the port 7 or fewer cycles before the
+  packet starts can name it.
+- A data packet is built in its replay slot before it is chosen, so a packet
+  in a slot that an acknowledge frees goes out only in a codeword that starts
+  at ``phy_dl_tx_start`` 66 or more cycles after the acknowledge is at
+  ``phy_ul_rx_data``. Until then a boundary with no marked number sends an
+  idle packet.
 - An uplink word's acknowledge is applied first. A value a is taken when
   (a - A) mod 256 is at most (N - A) mod 256, so an acknowledge of an unsent
   number is ignored. It clears the replay marks of the numbers it
@@ -331,18 +352,26 @@ highest number known to be sent:
 - A correctable codeword with a valid header moves H forward: a data or
   replay packet s to s+1, an idle packet to its number, as long as the new H
   lies no more than 16 ahead of E.
-- A number from E to H-1 that is not held is missing. The tracker requests the
-  first missing number f with the count of consecutive missing numbers that
-  follow it, up to 16.
+- A number from E to H-1 that is not held is missing. A request names the
+  first missing number f and the count of the run of consecutive missing
+  numbers from f, up to 16. It goes in the first uplink word after f becomes
+  missing and is repeated every ``TIMEOUT`` cycles, counted from the uplink
+  word that carried it, while f is still missing. Each repeat carries the
+  count of the run as it then stands, so numbers that join the run after it
+  was requested are asked for in its next repeat, and a request is never
+  repeated before ``TIMEOUT``. Release 1.2 repeats a request early when its
+  run grows (see the specification, "Known defects").
 - With nothing missing and no correctable codeword for ``TIMEOUT`` cycles,
-  the tracker requests E with a count of 1.
-- A request is repeated every ``TIMEOUT`` cycles, counted from the uplink word
-  that carried it, while its first number is still missing. A request for
-  E counts toward ``RETRY_LIMIT`` only while E is below H, so requests made
-  while E may not have been sent, such as during a loss of lock, do not use up
-  its retries. The timeout since the last correctable codeword restarts with every
-  correctable codeword. When E is still missing ``TIMEOUT`` cycles after the
-  ``RETRY_LIMIT``-th request for it, and E is below H, the tracker gives E up.
+  the tracker requests E with a count of 1. The timeout since the last
+  correctable codeword restarts with every correctable codeword.
+- A request for E counts toward ``RETRY_LIMIT`` only while E is below H, so
+  requests made while E may not have been sent, such as during a loss of
+  lock, do not use up its retries. A request for E made while nothing is
+  missing is not a request for a missing E. When E becomes missing, it is
+  requested in the next uplink word, and that request is the first to count
+  toward ``RETRY_LIMIT``. When E is still missing ``TIMEOUT`` cycles after
+  the ``RETRY_LIMIT``-th request for it, and E is below H, the tracker gives
+  E up.
   It then reports the loss to the reassembler and moves E on. While E is not
   below H, it keeps requesting and never gives up.
 - An uncorrectable codeword never starts a request by itself.
@@ -359,17 +388,27 @@ time, and then one word every ``UL_GAP`` cycles, whether or not a request is
 due, so the acknowledge is never older than ``UL_GAP`` cycles. A request that
 falls due waits for the next word.
 
+A repeated request goes in the first word that leaves more than ``TIMEOUT``
+cycles after the word that carried the last request (1088 cycles at the reset
+values). So with ``TIMEOUT`` a multiple of ``UL_GAP``, a repeat comes
+``UL_GAP`` cycles late. With no correctable codeword after the quiet time, the
+first timeout request goes in the word that leaves ``TIMEOUT`` cycles after
+the first uplink word (1024 cycles at the reset values).
+
 Round-trip bound
 ~~~~~~~~~~~~~~~~
 
 One word per cycle is sustained when the round trip from a packet's first word
-to its acknowledge stays under 16 codewords (960 cycles). The block's own part
-of the round trip is about 270 cycles plus ``UL_GAP``: one codeword, the
-decoder latency, writing and releasing a packet, and the generator's input
-register. The PHY's downlink and uplink latencies together must therefore not
-exceed 512 cycles with ``UL_GAP`` at 128 or less. The timeout and the quiet
-time below are 1024 cycles, which is above the largest round trip that this
-bound allows.
+at ``phy_dl_tx_start`` to the first word of the packet that reuses its replay
+slot stays within 16 codewords (960 cycles). So the acknowledge of a packet
+must reach ``phy_ul_rx_data`` at most 894 cycles after the packet's first
+word leaves. The block's own part of the round trip is at most 208 cycles
+plus ``UL_GAP`` (336 cycles with ``UL_GAP`` at 128): one codeword, the
+decoder latency, writing the packet into the reorder buffer, the wait for the
+next uplink word, and the packet build of the generator rules. The PHY's
+downlink and uplink latencies together must not exceed 512 cycles with
+``UL_GAP`` at 128 or less. The timeout and the quiet time below are 1024
+cycles, which is above the largest round trip that this bound allows.
 
 After a core reset
 ~~~~~~~~~~~~~~~~~~
@@ -383,6 +422,16 @@ starts while the link is quiet is an idle packet with number 0, so the first
 18 codewords are idle and the first data packet is codeword 18. Old packets
 and acknowledges that were in flight before the reset cannot then be taken
 for new ones. Both ends start at number 0.
+
+Seen at the ports, with T the cycle of the first ``phy_dl_tx_start`` after a
+core reset, the generator takes uplink words from cycle T+1018, the tracker
+takes codewords whose last word is at ``phy_dl_rx_data`` in cycle T+993 or
+later and discards earlier ones, and the first uplink word leaves in cycle
+T+1019.
+
+The decoder's counters, ``CW_RECEIVED`` to ``FRAMING_ERRORS``, and
+``LATENCY`` count every codeword and framing error received, in the quiet
+time too.
 
 Reassembler
 -----------
@@ -420,6 +469,8 @@ Recovery:
   multiple of 4, or a data identifier whose channel differs from the link
   header's, gives a format record, and the context loses its place and its
   line number.
+- After a format error before the link packet's first-header offset, the
+  context resumes at that offset.
 
 Reference lines
 ~~~~~~~~~~~~~~~
@@ -522,16 +573,17 @@ Registers
 
 The APB map is 4 KB. Registers are 32 bits wide at word addresses, and
 ``apb_pstrb`` is ignored. An address that is not listed reads as 0 and ignores
-writes. The block acts on an access only in its access phase, with
-``apb_psel`` and ``apb_penable`` both high, and performs it once. It decides
-the access in the first access-phase cycle in which the APB domain is out of
-reset and, for a write, no update or snapshot is in progress, and raises
-``apb_pready`` in the cycle after. So every access takes at least three
-``apb_clk`` cycles: a setup phase of one cycle or more, and an access phase of
-two cycles or more. ``apb_pready`` is low in every setup phase, however long,
-and in the first cycle of every access phase. The requester must lower
-``apb_penable`` after the cycle in which ``apb_pready`` is high, as AMBA APB
-requires. An access phase held on after it is taken as a new access.
+writes. Bits outside the listed fields read as 0 and ignore writes. The block
+acts on an access only in its access phase, with ``apb_psel`` and
+``apb_penable`` both high, and performs it once. It decides the access in the
+first access-phase cycle in which the APB domain is out of reset and, for a
+write, no update or snapshot is in progress, and raises ``apb_pready`` in the
+cycle after. So every access takes at least three ``apb_clk`` cycles: a setup
+phase of one cycle or more, and an access phase of two cycles or more.
+``apb_pready`` is low in every setup phase, however long, and in the first
+cycle of every access phase. The requester must lower ``apb_penable`` after the
+cycle in which ``apb_pready`` is high, as AMBA APB requires. An access phase
+held on after it is taken as a new access.
 
 This is the behaviour of release 1.2. Releases 1.0 and 1.1 decide an access
 in its setup phase, take two cycles, and repeat an access whose completion
@@ -606,7 +658,8 @@ Link n registers, at base B = 0x100 x (n+1):
      - RW
      - 0x00002A10
      - ``[0]`` ``GEN_EN``, ``[1]`` ``CHECK_EN``, ``[7:4]`` ``VC_MASK``,
-       ``[13:8]`` ``DATA_TYPE``
+       ``[13:8]`` ``DATA_TYPE``. ``DATA_TYPE`` must be 0x10 to 0x3F, and not
+       0x3F while ``VC_MASK`` enables channel 3
    * - B+0x04
      - ``FRAME_CFG``
      - RW
@@ -852,7 +905,9 @@ in the first cycle after a reset ends is served normally.
 An APB transfer under way when ``apb_rst_n`` is asserted is abandoned. A
 requester on the same reset drops ``apb_psel``. A requester that holds its
 access phase through the reset gets it performed after the reset as a new
-access, even if it was performed before. While the core is in reset or has
+access, even if it was performed before. A ``CTRL`` write that an APB reset
+abandons may have been done. Take a snapshot again after the reset. While the
+core is in reset or has
 not loaded its configuration, a counter access or a ``CTRL`` write completes
 in the shortest access with ``apb_pslverr`` high. This refusal comes before
 any wait for an update in progress, and a ``CTRL`` write that is already

@@ -183,36 +183,40 @@ Throughput and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A link sends one codeword of 60 words every 60 cycles. It sustains one word
-per cycle only while the window of 16 packets never fills, that is while the
-round trip from a packet's first word to its acknowledge stays under
-16 x 60 = 960 cycles.
+per cycle only while the window of 16 packets never holds up a new packet,
+that is while the round trip from a packet's first word at
+``phy_dl_tx_start`` to the first word of the packet that reuses its replay
+slot stays within 16 x 60 = 960 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the round trip
      - Cycles
-   * - Generator output register to the last word of the codeword
-     - 60
+   * - First word to last word of the codeword
+     - 59
    * - Decoder latency, last word in to first word out
      - 25
-   * - Writing the packet into the reorder buffer
-     - 56
-   * - Status, table entry and start of release
-     - about 5
-   * - Release of the packet
-     - 56
+   * - Writing the packet into the reorder buffer, first word to last
+     - 55
+   * - Status, table entry, start of release, which moves the acknowledge,
+       and the uplink output register
+     - 4
    * - Waiting for the next uplink word
-     - up to ``UL_GAP``
-   * - Uplink input register and acknowledge in the generator
-     - about 3
+     - up to ``UL_GAP`` - 1
+   * - Uplink input register, acknowledge, building the next packet in the
+       freed slot and its start at the next codeword boundary
+     - 66
    * - PHY downlink and uplink latency
      - up to 512
 
-With ``UL_GAP`` at 128 this adds up to about 845 cycles, below 960. The
-timeout and the quiet time after a core reset are 1024 cycles, which is above
-any round trip that the bound allows, so a request is never repeated before
-its replay could have arrived.
+The block's own part is at most 208 cycles plus ``UL_GAP``, 336 cycles with
+``UL_GAP`` at 128, and with the PHY's 512 cycles the round trip adds up to
+848 cycles, below 960. The acknowledge does not wait for the release of the
+packet, because the tracker moves it on when the release starts. The timeout
+and the quiet time after a core reset are 1024 cycles, which is above any
+round trip that the bound allows, so a request is never repeated before its
+replay could have arrived.
 
 Decoder
 -------
@@ -563,11 +567,27 @@ own update and then sends a second one. Read data and register values stay
 correct, but an access with side effects, such as a ``CTRL`` write, can be
 repeated.
 
-One behaviour is left open by the interface document. After a format error
-that falls before a link packet's first-header offset, the RTL resumes at that
-offset in the same packet, while the testbench's lane model skips the rest of
-the packet. No run of the testbench reaches this case. The interface document
-will state the RTL's behaviour, and the model will follow it.
+Release 1.2 has three known defects, which release 2.0 mends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Defect
+     - Effect in release 1.2
+   * - Early repeated request when a run grows
+     - When numbers join a run of missing numbers that has already been
+       requested, the tracker asks for the run again in the next uplink word
+       instead of at the request's timeout
+   * - Format error keeps the line number
+     - After a format record the context keeps its line number, so a long
+       packet taken after it resumes, with no line start or frame start
+       between, is compared with that line's reference
+   * - Core reset reaches the APB completer unsynchronized
+     - The completer's decisions on counter accesses and ``CTRL`` writes see
+       an assertion of ``core_rst_n`` as it happens, so an access decided at
+       the ``apb_clk`` edge near that assertion can complete with an
+       undefined response
 
 Defect ECO (release 1.2)
 ------------------------
