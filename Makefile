@@ -374,15 +374,16 @@ eco-clock-paths:
 	scripts/eco_clock_paths.sh $(ECO_DIR)/clock_paths/frozen.txt $(FINAL) $(BUILD)/route/final.spef $(FINAL)
 
 # Speed grade 1.0 GHz (release 2.0)
-# Release 1.2's function placed and routed anew at a 1.000 ns core clock, in
-# release 1.2's slot. Its tree holds the patched sources and runs the flow's
-# own stages, with the grade's settings after the checkout's.
+# Release 1.2's function with the mends of eco/mend, placed and routed anew
+# at a 1.000 ns core clock in release 1.2's slot. Its tree holds the patched
+# sources and runs the flow's own stages, with the grade's settings after the
+# checkout's.
 GRADE_DIR := build/$(DESIGN)_1g
 GRADE_TREE := $(GRADE_DIR)/tree
 GRADE_BUILD := $(GRADE_TREE)/build/$(DESIGN)
 GRADE_FINAL := $(GRADE_BUILD)/route/final.odb
 GRADE_SETTINGS := grade/1g/settings.tcl
-GRADE_PATCH_DIRS := eco eco/fix grade/1g
+GRADE_PATCH_DIRS := eco eco/fix eco/mend grade/1g
 GRADE_PATCHES := $(foreach folder,$(GRADE_PATCH_DIRS),$(sort $(wildcard $(folder)/*.patch)))
 GRADE_TREE_INPUTS := $(GRADE_PATCHES) scripts/eco_tree.sh scripts/grade_tree.sh design.json $(TREE_SOURCES)
 GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) -f $(CURDIR)/Makefile GRADE_PLACE_INPUTS="flow/slot.tcl flow/spares.tcl $(SLOT)"
@@ -408,6 +409,11 @@ $(GRADE_TREE)/design.rebased.json: $(GRADE_DIR)/tree.sha
 .PHONY: 1g-early
 1g-early: 1g-synth
 	signoff run signoff/$(DESIGN)_1g.toml --early $(GRADE_BUILD)/synth/$(DESIGN).v
+
+# Register block's unit bench on the grade's sources, core reset race included
+.PHONY: 1g-unit
+1g-unit: 1g-tree
+	BUILD_DIR=$(abspath $(GRADE_DIR)/unit_regs) $(GRADE_TREE)/tb/unit/regs/run.sh
 
 # Release 1.2's proofs on the grade's RTL
 .PHONY: 1g-proofs

@@ -81,6 +81,7 @@ background 1g-function signoff_step build/ci/1g_function.verdict.log signoff/pic
 background mutant-proofs make mutant-proofs
 background fix-proofs make fix-proofs
 background 1g-proofs make 1g-proofs
+background 1g-unit make 1g-unit
 background 1g-early make 1g-early
 step flow make ci-flow
 wait
@@ -91,6 +92,7 @@ collect 1g-function
 collect mutant-proofs
 collect fix-proofs
 collect 1g-proofs
+collect 1g-unit
 collect 1g-early
 step faults make faults
 

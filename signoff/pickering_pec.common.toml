@@ -31,11 +31,12 @@ from = ["core_rst_n"]
 to = ["u_reassembler.*"]
 reason = "ref_tvalid and evt_tready are ANDed with core_rst_n; the receiving registers stay in synchronous reset for two core_clk cycles after the release"
 
-# Both resets are released through pec_reset_sync in their own domain and in the other
+# Both resets into the pec_reset_sync chains of their own domain and of the other
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
-reason = "asynchronous reset ports, each released by a two-stage pec_reset_sync in core_clk and in apb_clk"
+to = ["u_core_reset_sync.*", "u_apb_reset_sync.*", "u_core_reset_to_apb.*", "u_apb_reset_to_core.*"]
+reason = "asynchronous reset ports into the two-stage pec_reset_sync chains, which release each reset in core_clk and in apb_clk"
 
 # Toggles of the configuration and snapshot handshake, and the core's ready flag
 [[crossing]]
