@@ -386,7 +386,7 @@ GRADE_SETTINGS := grade/1g/settings.tcl
 GRADE_PATCH_DIRS := eco eco/fix eco/mend grade/1g
 GRADE_PATCHES := $(foreach folder,$(GRADE_PATCH_DIRS),$(sort $(wildcard $(folder)/*.patch)))
 GRADE_TREE_INPUTS := $(GRADE_PATCHES) scripts/eco_tree.sh scripts/grade_tree.sh design.json $(TREE_SOURCES)
-GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) -f $(CURDIR)/Makefile GRADE_PLACE_INPUTS="flow/slot.tcl flow/spares.tcl $(SLOT)"
+GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) -f $(CURDIR)/Makefile GRADE_PLACE_INPUTS="flow/slot.tcl flow/spares.tcl flow/count_band.tcl $(SLOT)"
 
 .PHONY: 1g-tree 1g-check-slot 1g-synth 1g-floorplan 1g-pdn 1g-place 1g-cts 1g-route 1g 1g-views signoff-1g
 

@@ -28,6 +28,11 @@ if {[info exists slot_file]} {
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Move a grade's per-channel counts beside their reorder macros
+if {[info exists count_band_depth_um]} {
+  source flow/count_band.tcl
+}
+
 # Add the spare cells of a grade that has them
 if {[info exists spare_grid]} {
   source flow/spares.tcl

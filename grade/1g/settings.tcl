@@ -7,6 +7,11 @@ set synth_period_ps 1000
 set outline_height 200.340
 set slot_file grade/slot.tsv
 
+# Band of the per-channel counts, whose place the ECO levels set by hand
+set count_band_offset_um 4.0
+set count_band_depth_um 34.56
+set count_band_tiers 8
+
 # Spare cells, one group of each grid cell over the core
 # The kit has no multiplexer, so a group's AO22 and second inverter make one.
 set spare_grid {8 8}
