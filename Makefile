@@ -411,9 +411,15 @@ $(GRADE_TREE)/design.rebased.json: $(GRADE_DIR)/tree.sha
 	signoff run signoff/$(DESIGN)_1g.toml --early $(GRADE_BUILD)/synth/$(DESIGN).v
 
 # Register block's unit bench on the grade's sources, core reset race included
+# The bench ends with a zero exit status either way, so its verdict line is
+# judged.
+UNIT_TREE ?= $(GRADE_TREE)
 .PHONY: 1g-unit
 1g-unit: 1g-tree
-	BUILD_DIR=$(abspath $(GRADE_DIR)/unit_regs) $(GRADE_TREE)/tb/unit/regs/run.sh
+	mkdir -p $(GRADE_DIR)
+	BUILD_DIR=$(abspath $(GRADE_DIR)/unit_regs) $(UNIT_TREE)/tb/unit/regs/run.sh | tee $(GRADE_DIR)/unit_regs.log
+	@if grep -q 'BENCH FAIL' $(GRADE_DIR)/unit_regs.log || ! grep -q '^BENCH PASS' $(GRADE_DIR)/unit_regs.log; then \
+	  echo "1g-unit: the register unit bench of $(UNIT_TREE) failed"; exit 1; fi
 
 # Release 1.2's proofs on the grade's RTL
 .PHONY: 1g-proofs
