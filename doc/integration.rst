@@ -745,11 +745,13 @@ Speed grade 1.0 GHz
 -------------------
 
 Release 2.0 is a second speed grade for links at 8.0 GBd. It has release
-1.2's function and register map, so nothing changes for software, and it is
-placed and routed anew at a ``core_clk`` of 1.000 ns. It fits release 1.2's
-place in the chip: the outline, the pins with their layers and order, the
-monitor keep-out and the landing points of the chip grid are release 1.2's,
-and ``make check-slot`` holds the layout to them.
+1.2's register map, so nothing changes for software, and release 1.2's
+function with that release's three known defects mended (specification,
+"Known defects"). It is placed and routed anew at a ``core_clk`` of
+1.000 ns. It fits release 1.2's place in the chip: the outline, the pins
+with their layers and order, the monitor keep-out and the landing points of
+the chip grid are release 1.2's, and ``make check-slot`` holds the layout to
+them.
 
 What changes for the chip:
 

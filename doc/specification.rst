@@ -761,8 +761,9 @@ Speed grade 1.0 GHz (release 2.0)
 ---------------------------------
 
 Release 2.0 is a second speed grade of the block, for links that run at
-8.0 GBd. It has the function of release 1.2 and is implemented anew from
-synthesis as level ``pickering_pec_1g`` (configuration
+8.0 GBd. It has the function of release 1.2 with that release's three known
+defects mended (patches in ``eco/mend``, see "Known defects"), and is
+implemented anew from synthesis as level ``pickering_pec_1g`` (configuration
 ``signoff/pickering_pec_1g.toml``, build folder ``build/pickering_pec_1g``),
 in the outline, pins and keep-out of release 1.2, so it takes the same place
 in the chip. Releases 1.0 to 1.2 stay buildable and signed off from the same
@@ -826,8 +827,8 @@ at most 100,000 cells). Macro placement, the block's own power grid and
 everything inside the core may be redesigned for the shorter period.
 
 The RTL may change for timing only where the locked testbench passes
-unchanged. Such a change is a patch on top of the defect fix's patches, which
-make applies to a copy of the sources.
+unchanged. Such a change, like the mends, is a patch on top of the defect
+fix's patches, which make applies to a copy of the sources.
 
 Decoder latency
 ~~~~~~~~~~~~~~~
