@@ -431,9 +431,19 @@ UNIT_TREE ?= $(GRADE_TREE)
 	$(GRADE_MAKE) check-slot SLOT_LAYOUT=build/$(DESIGN)/route/final.odb
 
 # Hand-off views, with the list of spare cells
+# The views follow the slew fix, which swaps drivers on the routed database
+# in place.
+GRADE_SLEW := $(GRADE_BUILD)/route/slew.done
 1g-views: 1g-tree
+	$(GRADE_MAKE) route
+	$(MAKE) $(GRADE_SLEW)
 	$(GRADE_MAKE) views
 	$(MAKE) $(GRADE_BUILD)/finish/spare_cells.tsv
+
+# Drivers that break the slew limit once routed, swapped to a faster flavour
+$(GRADE_SLEW): $(GRADE_FINAL) flow/slew_fix.tcl
+	cd $(GRADE_TREE) && $(OPENROAD) flow/slew_fix.tcl | tee build/$(DESIGN)/route/slew_fix.log
+	touch $@
 
 $(GRADE_BUILD)/finish/spare_cells.tsv: $(GRADE_FINAL) scripts/spare_cells.tcl
 	DATABASE=$(GRADE_FINAL) OUTPUT=$@ $(OPENROAD) scripts/spare_cells.tcl

@@ -50,12 +50,6 @@ scheme = "qualified"
 from = ["u_regs.config_words", "u_regs.u_update.command_*"]
 reason = "configuration words and the command stay unchanged from the request toggle until its acknowledge returns; the core takes them on the synchronized request"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.global_words", "u_regs.link_words"]
-to = ["u_regs.u_apb.apb_prdata"]
-reason = "snapshot registers change only during a snapshot, and the APB bus is held by the CTRL write until its acknowledge has returned, so a read never meets a change"
-
 # Outputs that the interface fixes
 [[allow]]
 what = "constant_output"

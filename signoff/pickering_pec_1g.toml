@@ -21,12 +21,12 @@ sdc = ["build/pickering_pec_1g/tree/constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Snapshot words of the per-channel counts, held as the other snapshot words are
+# Snapshot words into the read data register
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.channel_words"]
-to = ["u_regs.u_apb.apb_prdata"]
-reason = "the per-channel snapshot registers change only during a snapshot, and the APB bus is held by the CTRL write until its acknowledge has returned, so a read never meets a change"
+from = ["u_regs.global_words", "u_regs.link_words", "u_regs.channel_words"]
+to = ["u_regs.u_apb.prdata_q"]
+reason = "snapshot registers change only during a snapshot, and the APB bus is held by the CTRL write until its acknowledge has returned, so a read never meets a change"
 
 # The bench's reach, as for release 1.2
 [[goal]]
