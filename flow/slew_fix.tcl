@@ -42,12 +42,15 @@ foreach name $violators {
   set drivers [get_pins -of_objects $net -filter "direction==output"]
   require {[llength $drivers] == 1} "slew fix: $name has [llength $drivers] drivers"
   set inst [get_cells -of_objects [lindex $drivers 0]]
+  if {[dict exists $swapped [get_full_name $inst]]} {
+    continue
+  }
   set master [get_property $inst ref_name]
   set twin [regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL}]
   require {$twin ne $master} "slew fix: the driver [get_full_name $inst] of $name is $master, which has no faster flavour"
   require {[llength [get_lib_cells */$twin]] > 0} "slew fix: no cell $twin"
   replace_cell $inst $twin
-  lappend swapped "[get_full_name $inst] $master $twin"
+  dict set swapped [get_full_name $inst] "$master $twin"
   puts "slew fix: [get_full_name $inst] $master to $twin for $name"
 }
 
@@ -60,7 +63,9 @@ foreach corner $repair_corners {
     [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }
 set stream [open $out_dir/slew_swaps.txt w]
-puts $stream [join $swapped "\n"]
+dict for {name change} $swapped {
+  puts $stream "$name $change"
+}
 close $stream
 write_db $out_dir/final.odb
-puts "slew fix: [llength $swapped] drivers swapped"
+puts "slew fix: [dict size $swapped] drivers swapped"
