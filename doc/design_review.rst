@@ -517,6 +517,6 @@ own review raised, and G1 to G14 are the findings of the reading.
      - The count registers' placement target is not in the grade's limits.
      - Low
      - It applies, and the grade's sign-off runs it. The grade's placement
-       misses it (123.1 um), so the count registers need a placement region
-       in a new placement, which is still open.
+       moves the count registers into a band 4 to 38.6 um from their
+       reorder macros after global placement (``flow/count_band.tcl``).
      - ``make signoff-count-placement``

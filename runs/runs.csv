@@ -23,3 +23,9 @@ speed_grade_place,2026-12-26,7920e7b,2,placement,0.0,0,,,,,,12_speed_grade.rst
 speed_grade_cts,2026-12-26,7920e7b,2,cts,11.8,0,16.0,,,,,12_speed_grade.rst
 speed_grade_route,2026-12-27,7920e7b,2,route,33.6,0,15.8,0,0,,,12_speed_grade.rst
 speed_grade_record,2026-12-27,b8ebdff,2,signoff,33.2,0,15.8,0,0,79321,13492.9,12_speed_grade.rst
+count_band_region_trial,2026-12-27,0589f11,2,cts,18.3,0,7.9,,,,,13_mended_grade.rst
+count_band_edge_trial,2026-12-27,0589f11,2,cts,21.2,0,16.9,,,,,13_mended_grade.rst
+mended_grade_place,2026-12-27,959a1f9,2,placement,0.0,0,,,,,,13_mended_grade.rst
+mended_grade_cts,2026-12-27,959a1f9,2,cts,17.9,0,8.9,,,,,13_mended_grade.rst
+mended_grade_route,2026-12-27,959a1f9,2,route,25.1,0,4.9,0,0,,,13_mended_grade.rst
+mended_grade_record,2026-12-27,185f054,2,signoff,18.9,0,2.5,0,0,79727,13544.1,13_mended_grade.rst

@@ -27,19 +27,19 @@ pickering_pec_1g,bench_decoder_latency_cycles,25
 pickering_pec_1g,bench_evt_double_drop_cycles,0
 pickering_pec_1g,bench_evt_dropped_undercount,0
 pickering_pec_1g,bench_link_words_per_kcycle,1000
-pickering_pec_1g,cell_area_um2,13492.9
+pickering_pec_1g,cell_area_um2,13544.1
 pickering_pec_1g,core_area_um2,51186.3
 pickering_pec_1g,die_area_um2,52177
-pickering_pec_1g,excepted_endpoints,9498
+pickering_pec_1g,excepted_endpoints,9544
 pickering_pec_1g,exceptions,11
-pickering_pec_1g,hold_slack_ns,0.015801
+pickering_pec_1g,hold_slack_ns,0.002513
 pickering_pec_1g,max_delays_ns,11
 pickering_pec_1g,period_ns,1
-pickering_pec_1g,power_mw,135.556
-pickering_pec_1g,setup_slack_ns,0.033161
-pickering_pec_1g,synth_cells,79321
-pickering_pec_1g,timed_endpoints,59123
-pickering_pec_1g,wire_length_um,504426
+pickering_pec_1g,power_mw,135.694
+pickering_pec_1g,setup_slack_ns,0.0189
+pickering_pec_1g,synth_cells,79727
+pickering_pec_1g,timed_endpoints,59173
+pickering_pec_1g,wire_length_um,549562
 pickering_pec_eco,bench_channel_count_mismatches,0
 pickering_pec_eco,bench_channel_counts_compared,72
 pickering_pec_eco,bench_channel_retransmissions_counted,2
