@@ -405,8 +405,8 @@ own review raised, and G1 to G14 are the findings of the reading.
      - The outline is fixed, so the starting utilization follows from the
        netlist and must be stated, with the area it is taken over.
      - Medium
-     - The specification gives 53.16%, over the core less the part of the
-       keep-out that lies in it (48,771.6 um2), and 53.32% with the spares.
+     - The specification gives 53.26%, over the core less the part of the
+       keep-out that lies in it (48,771.6 um2), and 53.42% with the spares.
      - ``outline.txt`` of the grade's floorplan; ``make
        signoff-utilization``
    * - P5

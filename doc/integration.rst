@@ -759,9 +759,9 @@ What changes for the chip:
   100 MHz, and every port budget keeps its picoseconds, so the chip's paths
   outside the block are timed as before.
 - The timing models are the grade's own, written by the same steps from its
-  routed layout. The port skew at the port registers is 36.2 ps at SS,
+  routed layout. The port skew at the port registers is 20.8 ps at SS,
   against 50.0 ps allowed at this period, and the core clock's mean arrival
-  at SS is 299.3 ps (sign-off record of runs record 12).
+  at SS is 314.7 ps (sign-off record of runs record 13).
 - The scan chains are the grade's own. Take the chain list from its views.
 - The block carries 62 groups of spare cells for metal-only fixes, listed
   with their positions and tie nets in ``spare_cells.tsv`` beside the views.
@@ -774,7 +774,7 @@ The views of release 2.0 are built by ``make 1g-views`` under
 ``build/pickering_pec_1g/tree/build/pickering_pec/finish``, with the same
 names as the other releases' views.
 
-The grade's static IR drop is 2.41% (16.9 mV) on the worse rail, at 135.6 mW
+The grade's static IR drop is 2.41% (16.9 mV) on the worse rail, at 135.7 mW
 with the macro powers scaled to 1.0 GHz (2.13, 3.20 and 1.28 mW), against
 2.27% for release 1.2. That leaves 0.59% of the 3% for the chip grid's own
 drop at the landing points when the grade is used.

@@ -843,12 +843,14 @@ Starting utilization and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The die, core and keep-out are release 1.2's, so the starting utilization
-follows from the netlist and is not solved for. Synthesis at 1.000 ns gives
-the same netlist as release 1.2's own synthesis (79,341 cells, 10,947.3 um2
-of cell area), because the mapping script optimizes for delay whatever the
-target. With the 20 macros (14,981.1 um2) it fills 53.16% of the placeable
-area at the floorplan, against 51.88% for release 1.0. The placeable area is
-the core less the part of the keep-out that lies in it, 48,771.6 um2.
+follows from the netlist and is not solved for. Release 1.2's sources give
+the same netlist at 1.000 ns as at 937.5 MHz (79,341 cells, 10,947.3 um2 of
+cell area), because the mapping script optimizes for delay whatever the
+target. With the mends the grade's netlist has 79,747 cells and
+10,992.2 um2 (runs record 13). With the 20 macros (14,981.1 um2) it fills
+53.26% of the placeable area at the floorplan, against 51.88% for release
+1.0. The placeable area is the core less the part of the keep-out that lies
+in it, 48,771.6 um2.
 
 The grade carries spare cells for metal-only fixes. They are added after
 global placement, one group at each point of an 8 by 8 grid over the core,
@@ -900,7 +902,7 @@ load, so they add no logic for equivalence. The constraint check skips the
 spare flops' clock pins, which are constant by design.
 
 With 62 groups (grid cells 6_7 and 7_7 lie in the keep-out), the spares are
-744 cells and 77.7 um2, 0.16 points of the starting utilization (53.32%
+744 cells and 77.7 um2, 0.16 points of the starting utilization (53.42%
 with them). The list of spare cells, with their positions and tie nets, is
 written with the hand-off views (``spare_cells.tsv``).
 
@@ -909,10 +911,11 @@ Targets of the grade
 
 The grade is held to every limit of release 1.2 at the new period, and to
 the goals that show the bench reaching the fixed cases. The bench is release
-1.2's, unchanged, and runs at 1.0 ns because sign-off gives it the period of
-the grade's first clock. It fails a run itself if a counter check or a kind
-of long setup is missing. The figures below come from its ten runs at
-1.0 ns (``signoff run signoff/pickering_pec_1g.toml --only design,bench``).
+1.2's with the mends' two new runs, which go in one run of the bench, and
+runs at 1.0 ns because sign-off gives it the period of the grade's first
+clock. It fails a run itself if a counter check or a kind of long setup is
+missing. The figures below come from its twelve runs at 1.0 ns in the
+record run of runs record 13.
 
 .. list-table::
    :header-rows: 1
