@@ -297,10 +297,29 @@ at SS is the thinnest margin: ``ref_tdata[114]`` into the loader's write
 data at +2.5 ps, against +7.4 ps in the flow's own extraction. Placement's
 wire length rose from 387,290 to 431,607 um with the band.
 
-Not done
---------
+Release run
+-----------
 
-The release run of the grade alone in a fresh clone (``make signoff-1g
-SIGNOFF_FLAGS=--release``) was not started, because its build and sign-off
-take about 1 h 45 min and would not have ended before this record had to
-land. Releases 1.0 to 1.2 were not signed off whole on these commits.
+The release run ran in a fresh clone of commit f83e3d2 under /var/cache,
+with an empty build folder, the locked files beside it and an empty home,
+as one make target: ``make -j3 signoff-1g SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12``, with nothing else on the machine. It built the grade
+from the RTL and signed it off from 15:03 to 16:17 (1 h 13 min), and its
+rows are in ``runs/runs.csv``. Every stage gave the working build's figures
+(after the tree +17.9 ps, extracted +25.1 ps, FF hold +4.9 ps), and the slew
+fix swapped the same two drivers. Its figures equal the record's:
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS pickering_pec_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own scripts passed on its layout in the same run: scan shift,
+four-state reset, SLVT share (12.18%), utilization (53.26% to 58.49%), clock
+insertion delay and skew, the views read back, both timing models against
+flat timing, the count placement (39.9 um), the slot and the spare cells
+(744 in 62 groups).
+
+Releases 1.0 to 1.2 were not signed off whole on these commits. Their
+sign-off runs in the working build were stopped to leave the machine to the
+release run, and release 1.2's ECO build had not ended.

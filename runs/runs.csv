@@ -29,3 +29,7 @@ mended_grade_place,2026-12-27,959a1f9,2,placement,0.0,0,,,,,,13_mended_grade.rst
 mended_grade_cts,2026-12-27,959a1f9,2,cts,17.9,0,8.9,,,,,13_mended_grade.rst
 mended_grade_route,2026-12-27,959a1f9,2,route,25.1,0,4.9,0,0,,,13_mended_grade.rst
 mended_grade_record,2026-12-27,185f054,2,signoff,18.9,0,2.5,0,0,79727,13544.1,13_mended_grade.rst
+release_2_0_place,2026-12-27,f83e3d2,2,placement,0.0,0,,,,,,13_mended_grade.rst
+release_2_0_cts,2026-12-27,f83e3d2,2,cts,17.9,0,8.9,,,,,13_mended_grade.rst
+release_2_0_route,2026-12-27,f83e3d2,2,route,25.1,0,4.9,0,0,,,13_mended_grade.rst
+release_2_0_release,2026-12-27,f83e3d2,2,signoff,18.9,0,2.5,0,0,79727,13544.1,13_mended_grade.rst
